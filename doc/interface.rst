@@ -1,0 +1,586 @@
+Borage-PCL interface
+====================
+
+Borage-PCL takes one packet key per ``clk`` cycle and returns, exactly 23
+cycles later, the lowest-numbered rule whose eight field conditions all match
+the key. The lookup tables are written over a 33-bit register ring on its own
+clock, ``ring_clk``. There is no backpressure on either side.
+
+This document gives everything that can be seen at the ports of ``pcl_top``
+and of the field-lookup partition ``pcl_field``, the table formats and the
+outcome wherever two requests meet. The clocking, the pipeline and the
+floorplan are in the plan.
+
+The number of rules per classifier is ``RULES`` (512 in the text below; it
+is set once in ``rtl/pcl_config.vh``). ``RULE_BITS`` is ``$clog2(RULES)``.
+
+
+Top-level ports
+---------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 8 10 60
+
+   * - Port
+     - Dir
+     - Width
+     - Description
+   * - ``clk``
+     - in
+     - 1
+     - Core clock, 943 ps in functional mode
+   * - ``ring_clk``
+     - in
+     - 1
+     - Ring clock, 4.0 ns, asynchronous to ``clk``
+   * - ``rst_n``
+     - in
+     - 1
+     - Core reset, active low, asynchronous at the pin
+   * - ``ring_rst_n``
+     - in
+     - 1
+     - Ring reset, active low, asynchronous at the pin
+   * - ``key_valid``
+     - in
+     - 1
+     - A key is on ``key_data`` and ``key_tag`` in this cycle
+   * - ``key_data``
+     - in
+     - 256
+     - Eight 32-bit fields, field *i* in bits 32\ *i*\ +31 to 32\ *i*
+   * - ``key_tag``
+     - in
+     - 16
+     - Returned unchanged with the key's result
+   * - ``result_valid``
+     - out
+     - 1
+     - A result is on the other ``result_*`` ports in this cycle
+   * - ``result_hit``
+     - out
+     - 1
+     - At least one rule matches every field
+   * - ``result_error``
+     - out
+     - 1
+     - An uncorrectable node error was met in some field
+   * - ``result_rule``
+     - out
+     - ``RULE_BITS``
+     - Lowest matching rule
+   * - ``result_tag``
+     - out
+     - 16
+     - The key's tag
+   * - ``ring_in_valid``, ``ring_in_data``
+     - in
+     - 1, 32
+     - Ring words from the host, ``ring_clk`` domain
+   * - ``ring_out_valid``, ``ring_out_data``
+     - out
+     - 1, 32
+     - Ring words back to the host, ``ring_clk`` domain
+   * - ``scan_en``
+     - in
+     - 1
+     - Scan shift enable, 0 in functional mode
+   * - ``test_mode``
+     - in
+     - 1
+     - 1 in scan shift, 0 in functional mode
+   * - ``scan_in``, ``scan_out``
+     - in, out
+     - 9, 9
+     - Scan chains 0 to 7 in the ``clk`` domain, chain 8 in the ``ring_clk``
+       domain
+
+Every input is sampled and every output launched on the rising edge of its
+clock. The key, result and ring ports are registered inside the top, so a
+port sees exactly one register between it and any logic.
+
+
+Lookup
+------
+
+Key and result timing
+~~~~~~~~~~~~~~~~~~~~~
+
+A key presented with ``key_valid`` at 1 in cycle *n* gives its result with
+``result_valid`` at 1 in cycle *n* + 23. Every key gives exactly one result,
+in order, except the keys lost to a core reset (see `Resets`_). While
+``result_valid`` is 0, ``result_hit``, ``result_error``, ``result_rule`` and
+``result_tag`` are all 0. ``key_data`` and ``key_tag`` are ignored in a cycle
+with ``key_valid`` at 0.
+
+The result of a key is defined from the eight per-field rule vectors
+(`Per-field lookup`_) as follows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 12 12 16 20
+
+   * - Condition
+     - ``result_hit``
+     - ``result_error``
+     - ``result_rule``
+     - ``result_tag``
+   * - Some field met an uncorrectable node error
+     - 0
+     - 1
+     - 0
+     - ``key_tag``
+   * - No error, the AND of the eight vectors is non-zero
+     - 1
+     - 0
+     - index of its lowest set bit
+     - ``key_tag``
+   * - No error, the AND is zero
+     - 0
+     - 0
+     - 0
+     - ``key_tag``
+
+Rule *r* matches a key when bit *r* of every field's vector is 1.
+
+Per-field lookup
+~~~~~~~~~~~~~~~~
+
+Partition *i* looks up field *i* (``f = key_data[32i+31:32i]``) in a
+tree-bitmap trie of stride 4 and returns a ``RULES``-bit vector. It holds
+these memories, which the host writes over the ring.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 22 20 46
+
+   * - Code
+     - Memory
+     - Words
+     - Contents
+   * - 0
+     - root table
+     - 256 x 32
+     - Indexed by ``f[31:24]``
+   * - 1 to 6
+     - node level 1 to 6
+     - 256 x 64
+     - Tree-bitmap nodes with SEC-DED check bits
+   * - 7
+     - result array
+     - 256 x 32
+     - Labels of the matched prefixes
+   * - 8 + *j*
+     - rule SRAM *j*
+     - 256 x 128
+     - Rules 128\ *j* to 128\ *j*\ +127 of each rule vector,
+       *j* < ``RULES``/128
+
+Root entry (32 bits):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 20 65
+
+   * - Bits
+     - Field
+     - Meaning
+   * - 7:0
+     - ``child``
+     - Address of the level-1 node
+   * - 8
+     - ``has_child``
+     - A level-1 node exists for this top byte
+   * - 16:9
+     - ``result``
+     - Result array address of the longest prefix of length 0 to 7
+   * - 17
+     - ``has_result``
+     - Such a prefix exists
+   * - 31:18
+     - reserved
+     - Written as 0, ignored
+
+Prefixes of length 0 to 7 are stored by expansion: a prefix of length *l*
+is copied into each of the 2\ :sup:`8-l` root entries that it covers, and a
+longer prefix overrides a shorter one in the entries that they share. A /0
+prefix therefore sets ``has_result`` in all 256 entries.
+
+Node word payload (57 bits, bits 56:0 of the stored word):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 20 65
+
+   * - Bits
+     - Field
+     - Meaning
+   * - 14:0
+     - ``internal``
+     - Internal bitmap. Bit (2\ :sup:`l` - 1 + *v*) stands for the prefix
+       of relative length *l* (0 to 3) whose *l* bits are *v*
+   * - 30:15
+     - ``external``
+     - External bitmap, one bit per value of the node's nibble. At levels 1
+       to 5 a set bit means that a child node exists. At level 6 it means
+       that the /32 prefix ending in that nibble exists
+   * - 38:31
+     - ``child_base``
+     - Address of the first child in the next level
+   * - 46:39
+     - ``result_base``
+     - Result array address of the node's first prefix
+   * - 56:47
+     - reserved
+     - Written as 0, ignored
+
+Level *k* (1 to 6) holds prefixes of length 4\ *k*\ +4 to 4\ *k*\ +7 and
+uses the nibble ``n = f[27-4k:24-4k]`` (level 1: ``f[23:20]``, level 6:
+``f[3:0]``). The children of a node are stored at consecutive addresses
+from ``child_base`` in the order of their nibble values, and its results at
+consecutive addresses from ``result_base``: first the internal prefixes in
+bit order, then, at level 6, the /32 prefixes in nibble order. All address
+arithmetic is modulo 256.
+
+Result entry (32 bits): bits 7:0 are the rule vector address, bits 31:8 are
+reserved (written as 0, ignored).
+
+Rule vector: bit *b* of word *a* of rule SRAM *j* is bit 128\ *j*\ +\ *b*
+of the vector at address *a*.
+
+The lookup of one field, in which ``popcount(x[m-1:0])`` is 0 for m = 0:
+
+.. code-block:: text
+
+   r = ROOT[f[31:24]]
+   found = r.has_result;  best = r.result
+   active = r.has_child;  addr = r.child;  error = 0
+   for k in 1..6:
+       if not active: break
+       (p, bad) = secded_decode(NODE_k[addr])
+       if bad: error = 1; break
+       n = f[27-4k:24-4k]
+       for l in 3, 2, 1, 0:
+           i = 2^l - 1 + (n >> (4-l))
+           if p.internal[i]:
+               found = 1; best = p.result_base + popcount(p.internal[i-1:0])
+               break
+       if k == 6:
+           if p.external[n]:
+               found = 1
+               best = p.result_base + popcount(p.internal) + popcount(p.external[n-1:0])
+       elif p.external[n]:
+           addr = p.child_base + popcount(p.external[n-1:0])
+       else:
+           active = 0
+   if error:   vector = 0, match_error = 1
+   elif found: vector = RULE[RESULT[best].label]
+   else:       vector = 0
+
+A field that matches no prefix, a /0 prefix included, gives an all-zero
+vector, so the key misses. An uncorrectable error at any level ends the walk
+at that level and gives ``result_error``. A single-bit error is corrected and
+is not reported.
+
+SEC-DED code
+~~~~~~~~~~~~
+
+A node is stored as 64 bits: payload bits 56:0 in bits 56:0 and check bits
+6:0 in bits 63:57. The code is a Hsiao code. Each of the 64 stored bits has a
+7-bit column: check bit *c* has column 2\ :sup:`c`, and payload bit *d* has
+the *d*-th value (from 0) in ascending order of the 7-bit values with an odd
+number of ones, at least three. Check bit *c* is the XOR of the payload bits
+whose column has bit *c* set. On a read, the syndrome is the XOR of the
+columns of all stored bits that are 1. A zero syndrome is a clean word. A
+syndrome with an odd number of ones names exactly one stored bit, which is
+inverted. A non-zero syndrome with an even number of ones is uncorrectable.
+Every double-bit error is detected.
+
+For example, payload bit 0 has column 7 (``0000111``), bit 1 column 11, bit 2
+column 13 and bit 56 column 127.
+
+
+Table writes over the ring
+--------------------------
+
+The ring
+~~~~~~~~
+
+A ring word is ``valid`` and 32 bits of ``data``. The ring runs from
+``ring_in`` through partitions 0, 1, 2, 3, 7, 6, 5 and 4 to ``ring_out``,
+one register stage at the top's entry, two in each partition and one at
+the top's exit, so a word leaves ``ring_out`` 18 ``ring_clk`` cycles after
+it was sampled at ``ring_in``. Every word comes back, unchanged apart from
+the taken bit of a header.
+
+Command format
+~~~~~~~~~~~~~~
+
+A command is a header word followed by one to four data words, all on
+consecutive ``ring_clk`` cycles with ``valid`` at 1. The first valid word
+after a cycle with ``valid`` at 0, or after the last word of a command, is a
+header. A command cut by a cycle with ``valid`` at 0 is ignored.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 20 65
+
+   * - Bits
+     - Field
+     - Meaning
+   * - 31
+     - ``taken``
+     - Sent as 0. Set to 1 by the partition that takes the command
+   * - 30:28
+     - ``partition``
+     - Target partition, 0 to 7
+   * - 27:24
+     - ``memory``
+     - Memory code (table in `Per-field lookup`_)
+   * - 23:16
+     - ``address``
+     - Word address
+   * - 15:14
+     - ``length``
+     - Number of data words minus 1
+   * - 13:0
+     - reserved
+     - Sent as 0, passed on unchanged
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 15 60
+
+   * - Memory
+     - Data words
+     - Data
+   * - root, result
+     - 1
+     - The 32-bit entry
+   * - node level
+     - 2
+     - Word 0 is payload bits 31:0, word 1 bits 24:0 are payload bits
+       56:32, word 1 bits 31:25 are ignored
+   * - node level
+     - 4
+     - As above, then words 2 and 3 are an error-injection mask (bits 31:0
+       and 63:32) that is XORed into the encoded 64-bit word before it is
+       written. The mask applies to this write alone
+   * - rule SRAM
+     - 4
+     - Word *w* holds bits 32\ *w*\ +31 to 32\ *w* of the 128-bit word
+
+A command with another length, or with a memory code of 8 + ``RULES``/128
+or more, is illegal. It passes on untaken and is ignored.
+
+Taking a command
+~~~~~~~~~~~~~~~~
+
+Partition *p* takes a legal command whose header names *p* and whose taken
+bit is 0, unless it is busy or ``ring_hold`` is 1 (during a core reset). A
+taken command leaves the partition with the taken bit at 1. A refused one
+leaves with the taken bit at 0, and the host must resend it.
+
+A partition holds one command. It is busy from the cycle in which it takes a
+command until the command's SRAM write has been done in the ``clk`` domain and
+the handshake between the two clocks has returned to idle. The write is done
+in the first ``clk`` cycle in which no key is in the pipeline stage that reads
+the target memory. With no key in the way, the request reaches the core two
+ring cycles after the last data word, the write follows within a ring cycle,
+and the handshake is idle again about seven ring cycles later. A command whose
+header follows the previous header to the same partition by 16 ``ring_clk``
+cycles or more is therefore taken when no keys hold the write back. Under
+back-to-back keys the write waits for an idle cycle of that stage, and the
+partition stays busy.
+
+Host rules
+~~~~~~~~~~
+
+1. At most one command per partition is outstanding. The host sends the next
+   command to a partition only after the previous one came back taken. A
+   refused command is resent before any later command to the same
+   partition. Otherwise a refused write B that is resent after a later write
+   C to the same partition lands after C.
+2. A node that others point to is written before the pointer to it (child
+   before parent, result entry and rule vector before the node or root
+   entry that uses them).
+3. After a ring reset the host resends the last taken command of every
+   partition, because a ring reset can drop a held command before it is
+   written. Writes are idempotent, so a repeat does no harm.
+4. Commands are sent whole. The host waits for a command to come back before
+   it assumes anything about it.
+
+Writes and lookups on one memory
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each memory has one port, shared by the lookups and the writes. A write uses
+a cycle in which the lookup stage that reads that memory has no key, so a
+lookup never waits and never sees a partly written word. The write cycle is
+the ``clk`` edge at which the SRAM samples the write. A lookup that reads the
+memory at a later edge sees the new word, and one that reads it at an earlier
+edge sees the old word.
+
+A key in flight reads its memories at edges 2 (root) to 17 (rule SRAMs)
+after it entered the partition, so an update that lands while it is in
+flight can show it the new word in one memory and the old word in another.
+With host rule 2 every such mix walks only to written words. For example,
+when a new child node at level 3 and then the pointer to it in its level-2
+parent are written, a key that reads the new parent also reads the new
+child, because the child was written first.
+
+Two writes never meet: a partition holds one command, and the eight
+partitions have their own memories.
+
+
+Resets
+------
+
+Both resets are active low and asynchronous at the pins, and both clocks
+must run while either reset is low. Every register has a synchronous reset
+or none, so a reset acts on the clock edges after it has been synchronized.
+SRAM contents survive both resets.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 30 30
+
+   * - Reset
+     - Minimum low time
+     - Clears
+     - Keeps
+   * - ``rst_n``
+     - 2 ``ring_clk`` cycles (8 ns, 9 ``clk`` cycles)
+     - Key pipeline, result outputs, write schedulers, the ``clk`` side of
+       the ring handshake
+     - Ring words in flight, commands held in the partitions
+   * - ``ring_rst_n``
+     - 3 ``ring_clk`` cycles (12 ns, 13 ``clk`` cycles)
+     - Ring registers and words in flight, the ``ring_clk`` side of the
+       handshake
+     - Key pipeline, the address and data of a held command
+
+Core reset
+~~~~~~~~~~
+
+A falling ``rst_n`` first stops the ring. It is synchronized into
+``ring_clk`` and raises ``ring_hold`` to every partition, which then takes
+no new command. After ``ring_hold`` has been 1 for 8 ``ring_clk`` cycles,
+which covers the partitions' input register and the longest command, the
+request is passed to ``clk`` and the core enters reset. Release runs the
+other way: the core leaves reset first and ``ring_hold`` falls once that has
+been seen in ``ring_clk``. A core reset shorter than the minimum is still
+carried out whole once it has been sampled.
+
+Seen from the ports:
+
+* Every key sent up to 20 ns after ``rst_n`` falls gives its result. The core
+  enters reset between 44 and 56 ns after the fall, so a key sent later may
+  give no result. Every result that does appear is correct and exactly 23
+  cycles after its key. A key sent while the core is in reset gives none.
+* ``result_valid`` is 0 from the core reset until the first result of a key
+  sent after it.
+* A key with ``key_valid`` at 1 from the 20th ``clk`` cycle after ``rst_n``
+  rises gives its result.
+* A command that was held when the core reset came is written after the
+  core leaves reset. One that was being written may be written twice.
+* Ring commands sent while ``ring_hold`` is 1 are refused. They are taken
+  again from the 12th ``ring_clk`` cycle after ``rst_n`` rises.
+
+Ring reset
+~~~~~~~~~~
+
+A ring reset clears the ring registers, so words on the ring are lost, and
+the ``ring_clk`` side of every handshake. It does not touch the core, and
+keys flow through it. A command that a partition had taken but not yet
+written is either written exactly as sent or not at all, so the host resends
+it (host rule 3). The held address and data are not reset, and a partition
+does not take a new command until its ``clk`` side has seen the old request
+end, which happens within the minimum reset length.
+
+Ring words sent from the 6th ``ring_clk`` cycle after ``ring_rst_n`` rises
+are carried and taken normally.
+
+Both resets together
+~~~~~~~~~~~~~~~~~~~~
+
+Each reset does what it does alone. Held commands may be lost to the ring
+reset, and the host resends them after both resets have ended.
+
+
+Scan and test
+-------------
+
+``scan_en`` and ``test_mode`` are 1 in scan shift and 0 in functional
+mode. In shift both clock ports carry the 100 MHz shift clock. While
+``test_mode`` is 1 no SRAM is read or written, so the tables survive a scan
+test. Chains 0 to 7 hold the ``clk`` registers and chain 8 the ``ring_clk``
+registers. Scan flops in ASAP7 have an inverting output, so a chain can
+invert the shifted data; the chain lengths and inversions are listed by the
+scan insertion step.
+
+
+Partition ports
+---------------
+
+``pcl_field`` is hardened once and placed eight times. Every input goes
+straight to a register and every output comes straight from one, so the
+partition adds one cycle at each boundary. A field sampled at ``clk`` edge
+*e* gives its vector at edge *e* + 17.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 8 10 57
+
+   * - Port
+     - Dir
+     - Width
+     - Description
+   * - ``clk``, ``ring_clk``
+     - in
+     - 1
+     - Clocks
+   * - ``rst_n``
+     - in
+     - 1
+     - Core reset from the top's reset controller, registered, synchronous
+   * - ``ring_rst_n``
+     - in
+     - 1
+     - Ring reset from the top, registered, synchronous
+   * - ``part_id``
+     - in
+     - 3
+     - Partition number, tied at the top
+   * - ``ring_hold``
+     - in
+     - 1
+     - ``ring_clk`` domain. No command is taken while it is 1
+   * - ``field_valid``, ``field_data``
+     - in
+     - 1, 32
+     - The field of one key
+   * - ``match_vector``
+     - out
+     - ``RULES``
+     - Rule vector of the longest match, 0 when there is no key
+   * - ``match_error``
+     - out
+     - 1
+     - Uncorrectable node error in this lookup
+   * - ``ring_in_valid``, ``ring_in_data``
+     - in
+     - 1, 32
+     - Ring words from the previous hop
+   * - ``ring_out_valid``, ``ring_out_data``
+     - out
+     - 1, 32
+     - Ring words to the next hop
+   * - ``scan_en``, ``test_mode``
+     - in
+     - 1
+     - As at the top
+   * - ``scan_in``, ``scan_out``
+     - in, out
+     - 2, 2
+     - Chain 0 in ``clk``, chain 1 in ``ring_clk``
