@@ -28,7 +28,7 @@ module pcl_ring_node (
     output reg          command_masked
 );
 
-    localparam [4:0] MEMORIES = 5'd8 + `PCL_RULES / 128;
+    localparam integer MEMORIES = 8 + `PCL_RULES / 128;
 
     // Input registers
     reg        reset_q;
@@ -85,7 +85,7 @@ module pcl_ring_node (
         else if (header_memory <= 4'd6)
             legal = (header_length == 2'd1) || (header_length == 2'd3);
         else
-            legal = ({1'b0, header_memory} < MEMORIES) && (header_length == 2'd3);
+            legal = ({28'd0, header_memory} < MEMORIES) && (header_length == 2'd3);
     end
 
     // Taking and capture

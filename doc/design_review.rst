@@ -1,0 +1,116 @@
+Design review
+=============
+
+The plan was reviewed before design work, from the requirements and the plan
+alone, by reviewers who worked concrete cases through it. A second review of
+the plan added cases D1 to D3. Every fault below was shown with its failing
+case, and the plan carries each fix.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 32 30 25
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - R1
+     - high
+     - Three writes A, B and C to one partition. B is refused while A is in
+       the handshake, C is taken after A is written, and B is resent and
+       lands after C. A same-address pair ends with the older word, and a
+       parent written before its child sends lookups to an unwritten node.
+     - The host keeps at most one command outstanding per partition and
+       resends a refused one before anything later (interface, host rules).
+     - Bench run ``writes``: a second command to a busy partition is refused
+       and resent, and a child-then-parent update under traffic
+   * - R2
+     - medium
+     - Key on the port in cycle 0, sampled at edge 1, result register at
+       edge 22: the first count of 21 cycles was really 22.
+     - Latency is counted port to port. With the register of B2 it is 23.
+     - Every bench run checks exactly 23 cycles for every key, and the
+       workload prints ``FIGURE latency_cycles``
+   * - R3
+     - high
+     - ``rst_n`` falls at 0 ns. The core is in reset from about 2.8 ns, but a
+       ring-side synchronizer learns of it only at 6 to 10 ns, so a header
+       arriving in between is taken while the logic behind it is in reset.
+     - The core reset is sequenced through ``ring_hold``. The ring stops
+       first, the core follows, and release runs the other way.
+     - Bench run ``core_reset``: ``rst_n`` alone in mid-traffic with ring
+       commands in every cycle of the window, then a key and a command in
+       the first cycles that the interface allows
+   * - R4
+     - medium
+     - A taken node write waits under back-to-back keys, and ``ring_rst_n``
+       is pulsed alone. The write never happens, and the host saw it taken.
+     - After a ring reset the host resends the last taken command of each
+       partition. Writes are idempotent.
+     - Bench run ``ring_reset``: a ring reset in each cycle of a
+       ring-to-core transfer, then the resend and a table check by lookups
+   * - R5
+     - medium
+     - At 768 rules the indices run to 767 but ``result_rule`` was fixed at
+       9 bits. At 384 the three rule SRAMs can't all stand in pairs.
+     - Every width and the macro count follow from ``RULES``, and an odd rule
+       SRAM stands alone.
+     - Elaboration and lint at 384, 512, 640 and 768 rules (``make lint``),
+       and the bench at the chosen count
+   * - R6
+     - medium
+     - The only ASAP7 flop with an asynchronous reset has no scan version, so
+       asynchronously reset synchronizers could not be on a chain.
+     - Every register resets synchronously or not at all and sits on a
+       chain, and both clocks run during a reset.
+     - Scan shift simulation through every chain, the chain check in CI, and
+       the four-state run after reset
+   * - B1
+     - high
+     - The second cycle of a level carried correction, count, add and the
+       address mux: 1,093 ps with derate against 858 ps.
+     - SEC-DED correction moves into the first cycle, after the read. The
+       second cycle is about 700 ps, and hold padding stays off the loop.
+     - Placed timing at the slow corner with the level loop reported in the
+       run record
+   * - B2
+     - high
+     - Level 6's longest match into the result SRAM address came to 1,213 ps
+       with derate.
+     - The longest match is registered once more at edge 16.
+     - The same placed timing run, with the result-address path reported
+   * - D1
+     - high
+     - A taken command waits in the core under back-to-back keys and
+       ``ring_rst_n`` falls. One ring edge clears the request and the
+       holding register together, while the core still sees the request for
+       two cycles. An idle cycle then writes zero to address 0 of memory 0,
+       and the host resends only its last command, so the entry stays wrong.
+     - The held memory code, address and data have no reset. The node stays
+       busy while the synchronized acknowledge is up, and the minimum ring
+       reset (three ring cycles) outlasts the core's view of the old
+       request, so the write is whole or not done.
+     - Bench run ``ring_reset``, which checks entry 0 of every memory and
+       the target entry after a reset in each cycle of the transfer
+   * - D2
+     - high
+     - The core acknowledges on capture, the node frees its register, and the
+       write waits in the scheduler. A core reset clears the scheduler, and
+       no register holds the command any more. The host has no rule to
+       resend after a core reset.
+     - The acknowledge rises only after the SRAM write, so the node holds the
+       command and its request through a core reset.
+     - Bench run ``held_core_reset``: a core reset while a taken command
+       waits, then the write is seen by lookups
+   * - D3
+     - medium
+     - The top raises ``ring_hold`` at 0 ns, the partition registers it at
+       4 ns, and up to four data words follow until 20 ns, but the core is
+       in reset by about 5 ns. A command is taken and its data received while
+       the logic behind it is in reset.
+     - ``hold_done`` is passed to ``clk`` only after ``ring_hold`` has been up
+       for eight ring cycles, which covers the partition's register, the
+       longest command and the request.
+     - Bench run ``core_reset``: every command in the window comes back
+       refused or taken and then written

@@ -1,0 +1,479 @@
+Borage-PCL plan
+===============
+
+Borage-PCL is the packet classifier of one packet pipeline of our service
+router ASIC. It takes a 256-bit key of eight 32-bit header fields every
+``clk`` cycle, finds the longest matching prefix of each field in its own
+tree-bitmap trie, ANDs the eight rule vectors and returns the lowest rule that
+matches all of them. It runs at 1.06 GHz (943 ps) in ASAP7, which covers
+600 Gb/s of 64-byte packets (892.9 million keys a second, so about 16% of
+the cycles carry no key) with one classification a cycle.
+
+This document is the specification of the design. What the ports and tables
+look like is in the interface document, and the layout of both levels in the
+physical design document.
+
+
+Structure
+---------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 22 14 46
+
+   * - Level
+     - Module
+     - Instances
+     - Contents
+   * - partition
+     - ``pcl_field``
+     - ``u_field`` in ``g_field[0]`` to ``g_field[7]``
+     - Field input register, root table, six node levels, result array,
+       ``RULES``/128 rule SRAMs, ring node, write scheduler
+   * - top
+     - ``pcl_top``
+     - 1
+     - Reset controller, key register, tag delay line, column and half
+       merges, group priority, result register, ring entry and exit
+
+Partition *i* looks up field *i*. It is hardened once and placed eight times,
+so it is instantiated with no parameter override and reads its size from
+``rtl/pcl_config.vh`` like every other module.
+
+``RULES`` is the number of rules per classifier, 512 in the first plan and
+384 to 768 in steps of 128. The partition holds ``RULES``/128 rule SRAMs of
+256 x 128, so the design holds 8 x (8 + ``RULES``/128) macros. Every width
+that depends on it (``match_vector``, the merge, ``result_rule``, the number
+of priority groups) follows from the one define.
+
+Memories
+~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 22 18 20 18
+
+   * - Wrapper
+     - Macro
+     - Size (um)
+     - Use
+     - Power (given)
+   * - ``pcl_sram_256x32``
+     - ``fakeram7_256x32``
+     - 8.36 x 42
+     - root, result
+     - 0.9 mW
+   * - ``pcl_sram_256x64``
+     - ``fakeram_256x64``
+     - 16.72 x 42
+     - levels 1 to 6
+     - 1.4 mW
+   * - ``pcl_sram_256x128``
+     - ``fakeram_256x128``
+     - 16.72 x 84
+     - rule vector
+     - 2.4 mW
+
+The SRAM views are typical only. They are timed with a 10% derate, and every
+figure that rests on them is an estimate. The macros register their read data
+at the clock edge (0.22 ns clock to output in the typical view), have one port
+and need about 50 ps of hold on every input. A read-during-write returns the
+old word.
+
+
+Lookup pipeline
+---------------
+
+Edges are counted from the top's key register. A key on the ports in cycle 0
+is sampled at edge 1 and its result is loaded into the output register at edge
+23, so the latency is 23 cycles, one under the limit of 24.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 14 74
+
+   * - Edge
+     - Level
+     - Register or SRAM that samples
+   * - 1
+     - top
+     - Key register at the west edge
+   * - 2
+     - partition
+     - Field input register (the key crosses the spine in cycle 1)
+   * - 3
+     - partition
+     - Root SRAM address, top byte of the field
+   * - 4
+     - partition
+     - Level-1 node SRAM address, straight from the root read, with the
+       root's best match
+   * - 5, 7, ..., 15
+     - partition
+     - Corrected node word of levels 1 to 6
+   * - 6, 8, ..., 14
+     - partition
+     - Next node SRAM address (levels 2 to 6)
+   * - 16
+     - partition
+     - Longest-match register (level 6's step register)
+   * - 17
+     - partition
+     - Result SRAM address
+   * - 18
+     - partition
+     - Rule SRAM address, straight from the label
+   * - 19
+     - partition
+     - ``match_vector`` output register
+   * - 20
+     - top
+     - Column AND of partitions *k* and *k* + 4
+   * - 21
+     - top
+     - AND of columns 0 and 1, and of columns 2 and 3
+   * - 22
+     - top
+     - AND of both halves, and the lowest set bit of each 64-bit group
+   * - 23
+     - top
+     - Group select and the result output register at the east edge
+
+The tag and valid of each key move through a 21-stage delay line in the top
+(edges 2 to 22) beside the partitions and the merge. The partitions send no
+valid back, and the merge registers load every cycle. A result is qualified
+by the delay line alone, and the result register clears every other output
+when it has no valid result.
+
+A level in two cycles
+~~~~~~~~~~~~~~~~~~~~~
+
+Each node level (``pcl_trie_level``) owns two cycles. In the first, the node
+word leaves the SRAM, the SEC-DED syndrome is formed and the 47 payload bits
+that the walk reads are corrected, and the word is registered with the key's
+state. In the second, the external bits below the key's nibble are counted,
+the count is added to the child base, and the sum goes through the write
+address multiplexer into the next level's SRAM. The internal bitmap is matched
+in the same cycle, and the longest match so far (result base plus the count
+of internal bits below the matched one) goes to the step register with the
+key.
+
+The budget at the slow corner (SS, 0.63 V, 100 C) with a 10% derate on the
+SRAM, 5% on cells and nets, 30 ps of setup uncertainty and the flop's setup
+is 943 ps per cycle. The first cycle holds the read (about 240 ps with
+derate), a 28-input XOR tree, a 7-bit compare and one XOR, about 650 ps. The
+second holds a 16-bit masked popcount, an 8-bit add and the address
+multiplexer, about 700 ps with the SRAM's setup. Correction, count and add in
+one cycle would need over 1,000 ps. Hold padding for the SRAM addresses goes
+on the short legs (the root address from the field register, the result
+address from the longest-match register, the write address), never on the
+level loop, which is long anyway.
+
+The path from level 6's word through the longest-match logic to the result
+SRAM address would be about 1.2 ns, so the longest match is registered once
+more at edge 16. This adds one cycle outside the trie levels.
+
+A walk ends early when a node has no child for the key's nibble, when the
+root entry has no level-1 node, or on an uncorrectable error. The remaining
+levels then carry the key without reading their SRAMs, and the SRAM enable
+is the key's valid and active bits. The result array is read only when a
+prefix matched without error, and the rule SRAMs only when the label is
+wanted.
+
+Word formats and the lookup algorithm are given in the interface document.
+The choices behind them:
+
+* /0 to /7 prefixes are expanded into the root table, so the root read alone
+  answers a field whose longest match is shorter than 8 bits.
+* A /32 prefix has no level of its own. Level 6 has no children, so its
+  external bitmap holds the 16 /32 prefixes below the node, and their results
+  follow the node's internal prefixes in the result array.
+* A field with no match gives an all-zero vector. With the AND at the top
+  this means that a rule with a wildcard field needs a /0 prefix there.
+* An uncorrectable error stops the walk, clears the vector and sets
+  ``match_error``. The top reports ``result_error`` with no hit, because a
+  vector from a damaged table can't be trusted in either direction.
+* The node word has 47 payload bits in use and 10 reserved, so a Hsiao
+  (64,57) code fits the 64-bit SRAM exactly. Every odd syndrome names one
+  stored bit, which keeps the corrector to a compare per bit.
+
+Merge and priority
+~~~~~~~~~~~~~~~~~~
+
+The upper row of partitions is mirrored, so bit *j* of ``u_field_k`` and
+``u_field_(k+4)`` leaves at the same x, and the column AND at edge 20 is a
+hop across the spine. Columns 0 and 1, and 2 and 3, are ANDed at edge 21
+near the spine's quarter points. At edge 22 the two halves are ANDed and each
+64-bit group is reduced to a hit bit and a 6-bit index, so only
+9 x ``RULES``/64 bits travel to the east edge. The result register picks the
+lowest group with a hit. Errors are ORed alongside.
+
+
+Table writes
+------------
+
+The host writes the tables over a 33-bit ring on ``ring_clk``. The ring
+passes the top's entry register, partitions 0, 1, 2, 3, 7, 6, 5 and 4 (two
+registers each), and the top's exit register. The command format and the
+host's rules are in the interface document.
+
+Ring node
+~~~~~~~~~
+
+Each partition's ``pcl_ring_node`` follows the framing of all traffic (a
+header, then the number of data words that the header gives). It takes a
+legal command for its ``part_id`` when it holds no other, ``ring_hold`` is
+low and the handshake is idle, sets the taken bit as the header passes, and
+captures the data words. One ring cycle after the last word it raises the
+request to the core.
+
+Ring to core
+~~~~~~~~~~~~
+
+The command crosses by a four-phase handshake. The request is synchronized
+into ``clk`` (``pcl_sync``, two flops). The write scheduler then reads the
+held memory code, address and data directly from the ring node's registers,
+which are stable while the request is up, and writes the target SRAM in the
+first cycle in which the stage that feeds that SRAM's address holds no key.
+Node data is SEC-DED encoded on the way, and XORed with the injection mask
+when the command has one. The acknowledge rises after the write, the ring
+node drops the request when it sees the acknowledge, and the acknowledge
+falls when the core sees the request low. The node is free once it has seen
+the acknowledge low.
+
+The held registers feed the core without a synchronizer, so their paths to
+``clk`` are bounded in the constraints to one ring period (4 ns). The data is
+stable at least one ring cycle before the request rises and stays stable
+until the acknowledge has been seen, so that bound is safe.
+
+Because the acknowledge follows the SRAM write, and not the capture, a core
+reset can't lose a command that the host saw taken. The request is still up
+after the reset and the write is done (or repeated) once the core runs.
+
+Write slots
+~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 20 50
+
+   * - Memory
+     - Address edge
+     - Free when this register holds no key
+   * - root
+     - 3
+     - Field input register
+   * - level 1
+     - 4
+     - Root stage register
+   * - level *k*, 2 to 6
+     - 2\ *k* + 2
+     - Level *k* - 1 word register
+   * - result array
+     - 17
+     - Longest-match register
+   * - rule SRAMs
+     - 18
+     - Label register
+
+At 892.9 million keys a second, 16% of the cycles are free on average, so a
+write waits a few cycles. Under back-to-back keys it waits as long as the
+keys keep coming.
+
+
+Clocks, resets and modes
+------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 15 20 50
+
+   * - Clock
+     - Port
+     - Period
+     - Domain
+   * - ``clk``
+     - ``clk``
+     - 943 ps
+     - Lookup pipeline, write schedulers, merge, core reset
+   * - ``ring_clk``
+     - ``ring_clk``
+     - 4.0 ns
+     - Ring, ring nodes, ring reset, ``ring_hold``
+
+The two clocks are asynchronous. In ``shift`` mode both ports carry the
+100 MHz scan clock with ``scan_en`` and ``test_mode`` at 1. In ``func`` both
+are 0.
+
+Every crossing and its synchronizer:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 20 50
+
+   * - Signal
+     - Direction
+     - Scheme
+   * - ``rst_n`` pin
+     - pin to ``ring_clk``
+     - Two-flop synchronizer in the reset controller
+   * - ``ring_rst_n`` pin
+     - pin to ``ring_clk``
+     - Two-flop synchronizer in the reset controller
+   * - ``hold_done``
+     - ``ring_clk`` to ``clk``
+     - Two-flop synchronizer, then the core reset register
+   * - core reset state
+     - ``clk`` to ``ring_clk``
+     - Two-flop synchronizer
+   * - request
+     - ``ring_clk`` to ``clk``
+     - Two-flop synchronizer in the write scheduler
+   * - acknowledge
+     - ``clk`` to ``ring_clk``
+     - Two-flop synchronizer in the ring node
+   * - held command
+     - ``ring_clk`` to ``clk``
+     - Qualified by the synchronized request
+
+Resets
+~~~~~~
+
+ASAP7 has no scan flop with an asynchronous reset, so every register with a
+reset uses a synchronous one, the synchronizers have none, and both clocks
+must run during a reset. The top's reset controller synchronizes both pins
+and sends registered synchronous resets to the partitions, which register
+them once more. The partition's core reset therefore reaches its field
+register one cycle after the top's key register, which is the order of the
+pipeline.
+
+Core reset, assertion. ``rst_n`` falls at *t* = 0.
+
+1. Two ``ring_clk`` flops see it by the second ring edge, 4 to 8 ns.
+2. ``ring_hold`` rises at the next edge and each partition registers it one
+   edge later. From then on no header is taken.
+3. ``ring_hold`` must stay up for eight ring edges before the core is told.
+   A header taken just before the hold reached the partition has at most four
+   data words, and the request follows one cycle after the last. Eight edges
+   cover the input register, the words and the request, so no command is in
+   transfer when the core enters reset.
+4. ``hold_done`` rises at about 44 to 48 ns and passes two ``clk`` flops.
+   The core reset register follows, and the partitions one cycle later. The
+   core is in reset by about 52 ns, and by 56 ns in the worst case.
+5. The ring side sees the core in reset (two ring flops) and records it.
+
+Core reset, release. ``rst_n`` rises at *t* = 0.
+
+1. The ring side sees it by 8 ns, and ``hold_done`` falls by 12 ns.
+2. The core leaves reset about three ``clk`` cycles later (by 15 ns) and the
+   partitions one cycle after that. A key sampled from then on is looked up.
+3. The ring side sees the core running (two ring flops), and ``ring_hold``
+   falls by about 27 ns, and in each partition one ring cycle later.
+
+A core reset sampled at all is carried out whole: the controller does not
+release the core before it has seen the core in reset. The shortest pulse
+that is sure to be sampled is two ring cycles (8 ns, 9 ``clk`` cycles).
+
+Ring reset. ``ring_rst_n`` falls. After its synchronizer, the top's ring
+registers and, one cycle later, every partition's ring node are reset: words
+on the ring are lost, framing and capture restart, and the request falls. The
+command's memory code, address and data have no reset and keep their values.
+The core may still see the old request for up to three ``clk`` cycles
+(2.8 ns) and may write the held command in that time, which is the intended
+write. The node can't take a new command before its reset ends, and with a
+pin pulse of at least three ring cycles (12 ns, 13 ``clk`` cycles) the node
+stays in reset for at least two cycles, which is longer than the core needs
+to see the request fall and drop any acknowledge. The node also stays busy
+while the synchronized acknowledge is high. A ring reset therefore writes the
+held command whole or not at all, never a cleared or mixed word. This holds
+while the ``clk`` period is under a quarter of the ring period, as in
+``func`` mode.
+
+Ring reset, release. The top's entry register takes words again about four
+ring cycles after the pin rises, and the partitions' nodes one cycle later.
+The host waits five cycles and resends the last taken command of each
+partition.
+
+Both resets together. Each acts as above. The ring reset resets the ring
+nodes, and the core reset sequence raises ``ring_hold``, so no command is
+taken until both have ended. The ``ring_hold`` logic is in the core reset
+controller and is not reset by the ring reset, so the sequence completes
+either way.
+
+A random start. The reset controller's state is driven by the synchronized
+pin alone, and every term of it is forced while ``rst_n`` is low, so it
+settles without a reset of its own. A start with ``ring_hold`` up and
+``rst_n`` high runs one extra core reset sequence and settles.
+
+Scan and clock gating
+~~~~~~~~~~~~~~~~~~~~~
+
+Every flop is replaced by its scan version after the floorplan and stitched by
+location after the first global placement. A partition has two chains, one
+per clock, and the top threads them: top chain *i* (0 to 7) is the top's own
+``clk`` registers of that share and then partition *i*'s ``clk`` chain, and
+chain 8 is the top's ``ring_clk`` registers and the eight partitions' ring
+chains in ring order. No chain ends on a synchronizer's first stage. The two
+domains never share a chain, so no lockup latches are needed.
+
+Clock gates are inferred in synthesis on enables of eight registers or more
+(the ring node's captured command is the main one). Their test enable is
+connected to ``scan_en`` when the flops are swapped, so shift clocks every
+flop. ``test_mode`` turns every SRAM's enable off, so a scan test leaves the
+tables as they were.
+
+
+Sizes
+-----
+
+The rule count is set after the first synthesis to come nearest the planned
+194,000 cells in all. The figures of that synthesis and the choice are kept
+in the size table of the physical design document.
+
+
+Power grid
+----------
+
+Supply enters only at the package's bumps: a 50 um array whose first bump
+centre is at (25, 25) um from the die's lower-left corner, columns
+alternating VDD and VSS, VDD first. M9 straps run along the bump columns, M8
+crosses them, M7 brings supply to the spine and onto the partitions' M6
+pins. Each partition has its own M5 and M6 mesh over M1 and M2 rails, with
+M5 straps over the SRAMs' M4 supply pins.
+
+The limit is 3% static drop at 1.25 times peak power. Drop is linear in
+current, so that is 2.4% at peak power. A partition's drop adds to the top's
+drop at its supply pins, so the budget is shared: 0.6% inside a partition,
+from its pins, and 1.8% at the top, from the bumps to every partition pin and
+spine cell. Each partition instance sits at its own offset to the bumps, so
+the top's drop is read at all eight, and a project script adds each
+instance's own drop to the top's drop there.
+
+Peak power is the sustained workload with every SRAM read each cycle: 20 mW
+of SRAMs (at 768 rules, 2 x 0.9 + 6 x 1.4 + 6 x 2.4 = 24.6 mW) and about
+10 mW of logic per partition, about 250 mW in all with the top, or about
+0.95 W/mm\ :sup:`2`.
+
+
+Timing at the partition boundary
+--------------------------------
+
+Every partition input goes straight to a register and every output comes
+straight from one, so the top and the partition each own whole cycles at the
+boundary. The key leaves the top's key register at edge 1 and reaches the
+partitions' field registers at edge 2, across the spine and up to half a
+partition. The rule vectors leave the partitions at edge 19 and reach the
+column AND at edge 20. The budgets that the partition's constraints use are
+derived in the physical design document.
+
+
+Verification
+------------
+
+The reference model in ``model/`` is written from this specification and
+the interface document. The top-level testbench is self-checking against the
+model's expected results, tests the partitions where they stand, and has a
+sustained workload that measures throughput and latency and gives the
+activity for power. The test plan is in the verification document, and the
+design review's findings with the test that covers each in the design review
+document.
