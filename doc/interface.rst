@@ -11,7 +11,7 @@ and of the field-lookup partition ``pcl_field``, the table formats and the
 outcome wherever two requests meet. The clocking, the pipeline and the
 floorplan are in the plan.
 
-The number of rules per classifier is ``RULES`` (512 in the text below; it
+The number of rules per classifier is ``RULES`` (768 in this design; it
 is set once in ``rtl/pcl_config.vh``). ``RULE_BITS`` is ``$clog2(RULES)``.
 
 

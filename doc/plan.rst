@@ -40,8 +40,8 @@ Partition *i* looks up field *i*. It is hardened once and placed eight times,
 so it is instantiated with no parameter override and reads its size from
 ``rtl/pcl_config.vh`` like every other module.
 
-``RULES`` is the number of rules per classifier, 512 in the first plan and
-384 to 768 in steps of 128. The partition holds ``RULES``/128 rule SRAMs of
+``RULES`` is the number of rules per classifier, 384 to 768 in steps of 128,
+and 768 in this design (see `Sizes`_). The partition holds ``RULES``/128 rule SRAMs of
 256 x 128, so the design holds 8 x (8 + ``RULES``/128) macros. Every width
 that depends on it (``match_vector``, the merge, ``result_rule``, the number
 of priority groups) follows from the one define.
@@ -426,9 +426,61 @@ tables as they were.
 Sizes
 -----
 
-The rule count is set after the first synthesis to come nearest the planned
-194,000 cells in all. The figures of that synthesis and the choice are kept
-in the size table of the physical design document.
+The rule count was set after the first synthesis, to come nearest the
+planned 194,000 cells in all. The whole design was synthesized at the slow
+corner at 943 ps at each accepted count (gatesyn of commit 013578e, LVT and
+SLVT, registers kept, before scan and layout):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 18 18 18 16 16
+
+   * - ``RULES``
+     - Partition cells
+     - Partition flops
+     - Top cells
+     - All cells
+     - Macros
+   * - 384
+     - 5,594
+     - 1,277
+     - 7,303
+     - 52,055
+     - 88
+   * - 512
+     - 6,021
+     - 1,405
+     - 9,217
+     - 57,385
+     - 96
+   * - 640
+     - 6,330
+     - 1,533
+     - 11,177
+     - 61,817
+     - 104
+   * - 768
+     - 6,834
+     - 1,661
+     - 13,118
+     - 67,790
+     - 112
+
+``RULES`` is 768, the count nearest the plan. The plan's 194,000 cells (22,000
+per partition, 18,000 at the top) came from a gate estimate that the netlist
+does not bear out: the datapath is narrow (a 47-bit node word, an 8-bit
+pointer) and the wide parts (the rule vectors) are SRAM reads and AND gates.
+The planned size is therefore corrected to about 68,000 cells after synthesis,
+6,800 per partition and 13,000 at the top. Scan, the clock trees, hold and
+repair buffers add to this in layout, and the figures of each run are in
+runs/. No logic is added or removed to reach a size.
+
+At 768 rules a partition holds 14 SRAMs (two 256 x 32, six 256 x 64, six
+256 x 128), so the design holds 112 macros, the rule vector is 768 bits and
+``result_rule`` is 10 bits. The partition's macros take 13,338 um\ :sup:`2`
+and its cells about 700 um\ :sup:`2` after synthesis, so 50% starting
+utilization gives a core of about 28,100 um\ :sup:`2`. The outline that the
+floorplan derives from this is given in the physical design document.
 
 
 Power grid
@@ -449,10 +501,10 @@ spine cell. Each partition instance sits at its own offset to the bumps, so
 the top's drop is read at all eight, and a project script adds each
 instance's own drop to the top's drop there.
 
-Peak power is the sustained workload with every SRAM read each cycle: 20 mW
-of SRAMs (at 768 rules, 2 x 0.9 + 6 x 1.4 + 6 x 2.4 = 24.6 mW) and about
-10 mW of logic per partition, about 250 mW in all with the top, or about
-0.95 W/mm\ :sup:`2`.
+Peak power is the sustained workload with every SRAM read each cycle. At 768
+rules a partition's SRAMs take 2 x 0.9 + 6 x 1.4 + 6 x 2.4 = 24.6 mW, and the
+logic adds a few milliwatts more. The measured figures are in the sign-off
+runs.
 
 
 Timing at the partition boundary

@@ -2,6 +2,6 @@
 `ifndef PCL_CONFIG_VH
 `define PCL_CONFIG_VH
 
-`define PCL_RULES 512
+`define PCL_RULES 768
 
 `endif
