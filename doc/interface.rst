@@ -450,7 +450,7 @@ SRAM contents survive both resets.
      - Clears
      - Keeps
    * - ``rst_n``
-     - 2 ``ring_clk`` cycles (8 ns, 9 ``clk`` cycles)
+     - 16 ``ring_clk`` cycles (64 ns, 68 ``clk`` cycles)
      - Key pipeline, result outputs, write schedulers, the ``clk`` side of
        the ring handshake
      - Ring words in flight, commands held in the partitions
@@ -470,7 +470,8 @@ which covers the partitions' input register and the longest command, the
 request is passed to ``clk`` and the core enters reset. Release runs the
 other way: the core leaves reset first and ``ring_hold`` falls once that has
 been seen in ``ring_clk``. A core reset shorter than the minimum is still
-carried out whole once it has been sampled.
+carried out whole once it has been sampled, but only the minimum is sure to
+bring the controller out of an unknown state at power-up.
 
 Seen from the ports:
 

@@ -371,8 +371,12 @@ Core reset, release. ``rst_n`` rises at *t* = 0.
    falls by about 27 ns, and in each partition one ring cycle later.
 
 A core reset sampled at all is carried out whole: the controller does not
-release the core before it has seen the core in reset. The shortest pulse
-that is sure to be sampled is two ring cycles (8 ns, 9 ``clk`` cycles).
+release the core before it has seen the core in reset. From a known state a
+pulse of two ring cycles is enough to be sampled. From an unknown state, at
+power-up, the request must stay up through the synchronizer, the eight-cycle
+drain, the core's reset and its return to the ring side, about 16 ring
+cycles, so the minimum length of ``rst_n`` is 16 ring cycles (64 ns, 68
+``clk`` cycles).
 
 Ring reset. ``ring_rst_n`` falls. After its synchronizer, the top's ring
 registers and, one cycle later, every partition's ring node are reset: words
@@ -401,9 +405,10 @@ controller and is not reset by the ring reset, so the sequence completes
 either way.
 
 A random start. The reset controller's state is driven by the synchronized
-pin alone, and every term of it is forced while ``rst_n`` is low, so it
-settles without a reset of its own. A start with ``ring_hold`` up and
-``rst_n`` high runs one extra core reset sequence and settles.
+pin alone, and with ``rst_n`` low for its minimum length every term of it is
+forced to a known value, so it settles without a reset of its own. A start
+with ``ring_hold`` up and ``rst_n`` high runs one extra core reset sequence
+and settles.
 
 Scan and clock gating
 ~~~~~~~~~~~~~~~~~~~~~
