@@ -1,0 +1,38 @@
+# Tool command lines: synthesis (gatesyn), layout (laypnr), simulation (poppy), equivalence (eqcheck)
+
+GATESYN ?= gatesyn
+LAYPNR ?= laypnr
+POPPY ?= poppy
+EQCHECK ?= eqcheck
+
+TOOL_VERSIONS := $(shell $(GATESYN) --version 2>&1; $(LAYPNR) --version 2>&1)
+
+# Synthesis of one level
+# $(call synthesize,TOP,SDC,OUT_DIR,BLACKBOXES)
+synthesize = mkdir -p $(3) && PLATFORM_DIR=$(PLATFORM_DIR) $(GATESYN) --run-record $(3)/run.json \
+	tools/synth.tcl $(1) $(RTL_DIR) $(2) $(3) $(NUM_CORES) $(4) > $(3)/synth.log 2>&1 \
+	|| { tail -30 $(3)/synth.log; exit 1; }
+
+# One layout step, ended by the tool's own checks
+# $(call layout,SCRIPT,LOG_BASE,CHECKS)
+# --no-guess stops the step at a constraint that matches nothing and at
+# anything else that the tool would drop or default.
+layout = LAYOUT_SCRIPT=$(1) LAYOUT_CHECKS='$(3)' $(LAYPNR) --no-guess --run-record $(2).json \
+	-threads $(NUM_CORES) -no_splash -exit tools/layout_step.tcl > $(2).log 2>&1 \
+	|| { tail -30 $(2).log; exit 1; }
+
+# A script that only reads a layout
+# $(call layout_read,SCRIPT,LOG)
+layout_read = $(LAYPNR) -threads $(NUM_CORES) -no_splash -exit $(1) > $(2) 2>&1 \
+	|| { tail -30 $(2); exit 1; }
+
+# Simulation in four states, exit 1 on a failed check
+# $(call simulate,FILE_LIST,TOP,SEED)
+simulate = $(POPPY) sim -f $(1) --top $(2) --seed $(3)
+
+# Equivalence of a netlist against the RTL
+# $(call reference,TOP,OUT_FILE): the RTL as the reference, scan outputs off
+# $(call equivalence,JOB_FILE): the proof, run from the folder above its inputs
+reference = $(GATESYN) ref --top $(1) -I $(RTL_DIR) $(addprefix --lib ,$(SRAM_LIBS)) \
+	--remove-port scan_out -o $(2) $(filter %.v %.sv,$(RTL_FILES))
+equivalence = $(EQCHECK) --config $(1)
