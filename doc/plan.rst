@@ -433,7 +433,7 @@ Sizes
 
 The rule count was set after the first synthesis, to come nearest the
 planned 194,000 cells in all. The whole design was synthesized at the slow
-corner at 943 ps at each accepted count (gatesyn of commit 013578e, LVT and
+corner at 943 ps at each accepted count (synthesis of commit 013578e, LVT and
 SLVT, registers kept, before scan and layout):
 
 .. list-table::

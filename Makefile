@@ -1,0 +1,115 @@
+# Borage-PCL
+
+include tools/tools.mk
+
+BUILD_DIR ?= build
+RTL_DIR ?= rtl
+NUM_CORES ?= 8
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+export PLATFORM_DIR NUM_CORES
+
+.DELETE_ON_ERROR:
+.PHONY: FORCE
+
+# ---------------------------------------------------------------------------
+# Synthesis and layout
+# ---------------------------------------------------------------------------
+
+FIELD_DIR = $(BUILD_DIR)/pcl_field
+FIELD_SYNTH = $(FIELD_DIR)/synth
+FIELD_LAYOUT = $(FIELD_DIR)/layout
+FIELD_FINAL = $(FIELD_DIR)/final
+TOP_SYNTH = $(BUILD_DIR)/pcl_top/synth
+
+FIELD_SDC = constraints/pcl_field.sdc
+TOP_SDC = constraints/pcl_top.sdc
+RTL_FILES = $(sort $(wildcard $(RTL_DIR)/*.v $(RTL_DIR)/*.vh $(RTL_DIR)/*.sv))
+SRAM_LIBS = $(foreach ram,fakeram7_256x32 fakeram_256x64 fakeram_256x128,$(PLATFORM_DIR)/lib/NLDM/$(ram).lib)
+FIELD_FLOW = flow/common.tcl flow/scan.tcl flow/pcl_field/setup.tcl $(FIELD_SDC)
+
+FIELD_ENV = RESULTS_DIR=$(FIELD_LAYOUT) FINAL_DIR=$(FIELD_FINAL) DESIGN_NAME=pcl_field \
+	SDC_FILE=$(FIELD_SDC) SYNTH_NETLIST=$(FIELD_SYNTH)/pcl_field.v
+
+.PHONY: synth field-synth top-synth field-floorplan field-pdn field-place field-clock \
+	field-route field-final field-check ci-flow clean-field
+
+synth: field-synth top-synth
+field-synth: $(FIELD_SYNTH)/pcl_field.v
+top-synth: $(TOP_SYNTH)/pcl_top.v
+field-floorplan: $(FIELD_LAYOUT)/2_floorplan.odb
+field-pdn: $(FIELD_LAYOUT)/3_pdn.odb
+field-place: $(FIELD_LAYOUT)/4_place.odb
+field-clock: $(FIELD_LAYOUT)/5_clock.odb
+field-route: $(FIELD_LAYOUT)/6_route.odb
+field-final: $(FIELD_FINAL)/pcl_field.def
+
+# A step runs again only when the content of its inputs changes. Its key
+# file holds their hashes and the tool versions, and is written only when
+# these differ, so make sees a new date only then.
+define update_key
+	@mkdir -p $(@D)
+	@{ sha256sum $(filter-out FORCE,$^); echo '$(TOOL_VERSIONS) $(1)'; } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+$(FIELD_SYNTH)/key: $(RTL_FILES) tools/synth.tcl $(FIELD_SDC) FORCE
+	$(call update_key,$(RTL_DIR))
+
+$(FIELD_SYNTH)/pcl_field.v: $(FIELD_SYNTH)/key
+	$(call synthesize,pcl_field,$(FIELD_SDC),$(FIELD_SYNTH))
+
+$(TOP_SYNTH)/key: $(RTL_FILES) tools/synth.tcl $(TOP_SDC) FORCE
+	$(call update_key,$(RTL_DIR))
+
+$(TOP_SYNTH)/pcl_top.v: $(TOP_SYNTH)/key
+	$(call synthesize,pcl_top,$(TOP_SDC),$(TOP_SYNTH),pcl_field)
+
+$(FIELD_LAYOUT)/2_floorplan.key: $(FIELD_SYNTH)/pcl_field.v flow/pcl_field/floorplan.tcl $(FIELD_FLOW) FORCE
+	$(call update_key)
+
+$(FIELD_LAYOUT)/2_floorplan.odb: $(FIELD_LAYOUT)/2_floorplan.key
+	$(FIELD_ENV) $(call layout,flow/pcl_field/floorplan.tcl,$(FIELD_LAYOUT)/2_floorplan,)
+
+$(FIELD_LAYOUT)/3_pdn.key: $(FIELD_LAYOUT)/2_floorplan.odb flow/pcl_field/pdn.tcl $(FIELD_FLOW) FORCE
+	$(call update_key)
+
+$(FIELD_LAYOUT)/3_pdn.odb: $(FIELD_LAYOUT)/3_pdn.key
+	$(FIELD_ENV) $(call layout,flow/pcl_field/pdn.tcl,$(FIELD_LAYOUT)/3_pdn,power_grid)
+
+$(FIELD_LAYOUT)/4_place.key: $(FIELD_LAYOUT)/3_pdn.odb flow/pcl_field/place.tcl $(FIELD_FLOW) FORCE
+	$(call update_key)
+
+$(FIELD_LAYOUT)/4_place.odb: $(FIELD_LAYOUT)/4_place.key
+	$(FIELD_ENV) $(call layout,flow/pcl_field/place.tcl,$(FIELD_LAYOUT)/4_place,placement power_grid clocked timed)
+
+$(FIELD_LAYOUT)/5_clock.key: $(FIELD_LAYOUT)/4_place.odb flow/pcl_field/clock.tcl $(FIELD_FLOW) FORCE
+	$(call update_key)
+
+$(FIELD_LAYOUT)/5_clock.odb: $(FIELD_LAYOUT)/5_clock.key
+	$(FIELD_ENV) $(call layout,flow/pcl_field/clock.tcl,$(FIELD_LAYOUT)/5_clock,placement power_grid clocked timed)
+
+$(FIELD_LAYOUT)/6_route.key: $(FIELD_LAYOUT)/5_clock.odb flow/pcl_field/route.tcl $(FIELD_FLOW) FORCE
+	$(call update_key)
+
+$(FIELD_LAYOUT)/6_route.odb: $(FIELD_LAYOUT)/6_route.key
+	$(FIELD_ENV) $(call layout,flow/pcl_field/route.tcl,$(FIELD_LAYOUT)/6_route,placement power_grid routed)
+
+$(FIELD_FINAL)/key: $(FIELD_LAYOUT)/6_route.odb flow/pcl_field/eco.tcl $(FIELD_FLOW) FORCE
+	$(call update_key)
+
+$(FIELD_FINAL)/pcl_field.def: $(FIELD_FINAL)/key
+	@mkdir -p $(FIELD_FINAL)
+	$(FIELD_ENV) $(call layout,flow/pcl_field/eco.tcl,$(FIELD_FINAL)/eco,placement power_grid routed)
+
+# Floorplan and scan targets on the placed partition
+CHECK_DEF ?= $(FIELD_LAYOUT)/4_place.def
+
+field-check: $(FIELD_LAYOUT)/4_place.odb
+	$(FIELD_ENV) PLACED_DEF=$(CHECK_DEF) SCAN_REPORT=$(FIELD_LAYOUT)/scan_chains.txt \
+	$(call layout_read,scripts/check_floorplan.tcl,$(FIELD_LAYOUT)/check_floorplan.log)
+	@tail -1 $(FIELD_LAYOUT)/check_floorplan.log
+
+ci-flow: field-place field-check
+
+clean-field:
+	rm -rf $(FIELD_DIR)
