@@ -6,6 +6,63 @@ synth = "build/pcl_field/synth/pcl_field.v"
 def = "build/pcl_field/final/pcl_field.def"
 gds = "build/pcl_field/final/pcl_field.gds"
 
+[[mode]]
+name = "func"
+sdc = ["constraints/pcl_field.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/pcl_field.sdc"]
+
+# Boundary budgets of the partition, derived in the physical design document
+[[timing.port]]
+name = "field_*"
+modes = ["func"]
+input_ns = [0.02, 0.55]
+
+[[timing.port]]
+name = "rst_n"
+modes = ["func"]
+input_ns = [0.02, 0.55]
+
+[[timing.port]]
+name = "match_*"
+modes = ["func"]
+output_ns = [0.0, 0.45]
+
+[[timing.port]]
+name = "ring_*"
+modes = ["func"]
+input_ns = [0.02, 2.0]
+output_ns = [0.0, 2.0]
+
+[[timing.port]]
+name = "part_id*"
+modes = ["func"]
+input_ns = [0.02, 2.0]
+
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.02, 0.4715]
+output_ns = [0.0, 0.4715]
+
+[[timing.port]]
+name = "test_mode"
+modes = ["func"]
+input_ns = [0.02, 0.4715]
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.02, 5.0]
+output_ns = [0.0, 5.0]
+
+[[timing.port]]
+name = "*"
+driver = "BUFx2_ASAP7_75t_L"
+load_ff = 10
+
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
