@@ -30,9 +30,6 @@ layout_read = $(LAYPNR) -threads $(NUM_CORES) -no_splash -exit $(1) > $(2) 2>&1 
 # $(call simulate,FILE_LIST,TOP,SEED)
 simulate = $(POPPY) sim -f $(1) --top $(2) --seed $(3)
 
-# Equivalence of a netlist against the RTL
-# $(call reference,TOP,OUT_FILE): the RTL as the reference, scan outputs off
-# $(call equivalence,JOB_FILE): the proof, run from the folder above its inputs
-reference = $(GATESYN) ref --top $(1) -I $(RTL_DIR) $(addprefix --lib ,$(SRAM_LIBS)) \
-	--remove-port scan_out -o $(2) $(filter %.v %.sv,$(RTL_FILES))
-equivalence = $(EQCHECK) --config $(1)
+# Equivalence of a layout netlist against the RTL, scan held off
+# $(call prove_equal,DESIGN_JSON,NETLIST,SYNTH_STAGES,OUT_DIR)
+prove_equal = PLATFORM_DIR=$(PLATFORM_DIR) python3 tools/equivalence.py $(1) $(2) $(3) $(4) $(NUM_CORES)
