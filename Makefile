@@ -113,3 +113,34 @@ ci-flow: field-place field-check
 
 clean-field:
 	rm -rf $(FIELD_DIR)
+
+# ---------------------------------------------------------------------------
+# Checks
+# ---------------------------------------------------------------------------
+
+SIGNOFF ?= signoff
+CHECK_DIR = $(BUILD_DIR)/checks
+
+.PHONY: lint field-equiv field-early top-early bench-check ci
+
+lint:
+	scripts/lint_rules.sh $(BUILD_DIR)/lint
+
+# The last netlist of the CI flow against the RTL
+field-equiv: field-place
+	$(call prove_equal,designs/pcl_field.json,$(FIELD_LAYOUT)/4_place.v,$(FIELD_SYNTH)/stages,$(FIELD_DIR)/equiv)
+
+field-early: field-place
+	$(SIGNOFF) run signoff/pcl_field.toml --early $(FIELD_LAYOUT)/4_place.def --out $(CHECK_DIR)/field_early
+
+top-early: top-synth
+	$(SIGNOFF) run signoff/pcl_top.toml --early $(TOP_SYNTH)/pcl_top.v --out $(CHECK_DIR)/top_early
+
+# Source checks of both levels; the partition is tested where it stands
+BENCH_CHECKS ?= lock,design,bench
+
+bench-check:
+	$(SIGNOFF) run signoff/pcl_field.toml --only $(BENCH_CHECKS) --out $(CHECK_DIR)/field_bench
+	$(SIGNOFF) run signoff/pcl_top.toml --only $(BENCH_CHECKS) --out $(CHECK_DIR)/top_bench
+
+ci: lint bench-check ci-flow field-equiv field-early top-early
