@@ -5,6 +5,11 @@ LAYPNR ?= laypnr
 POPPY ?= poppy
 EQCHECK ?= eqcheck
 
+.PHONY: tools-check
+tools-check:
+	@for tool in $(GATESYN) $(LAYPNR) $(POPPY) $(EQCHECK); do \
+		command -v $$tool >/dev/null || { echo "missing tool: $$tool"; exit 1; }; done
+
 TOOL_VERSIONS := $(shell $(GATESYN) --version 2>&1; $(LAYPNR) --version 2>&1)
 
 # Synthesis of one level
