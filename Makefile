@@ -2,6 +2,8 @@
 
 include tools/tools.mk
 
+.DEFAULT_GOAL := ci
+
 BUILD_DIR ?= build
 RTL_DIR ?= rtl
 NUM_CORES ?= 8
