@@ -21,29 +21,30 @@ FIELD_DIR = $(BUILD_DIR)/pcl_field
 FIELD_SYNTH = $(FIELD_DIR)/synth
 FIELD_LAYOUT = $(FIELD_DIR)/layout
 FIELD_FINAL = $(FIELD_DIR)/final
-TOP_SYNTH = $(BUILD_DIR)/pcl_top/synth
+FIELD_VIEWS = $(FIELD_DIR)/views
 
 FIELD_SDC = constraints/pcl_field.sdc
-TOP_SDC = constraints/pcl_top.sdc
 RTL_FILES = $(sort $(wildcard $(RTL_DIR)/*.v $(RTL_DIR)/*.vh $(RTL_DIR)/*.sv))
 SRAM_LIBS = $(foreach ram,fakeram7_256x32 fakeram_256x64 fakeram_256x128,$(PLATFORM_DIR)/lib/NLDM/$(ram).lib)
-FIELD_FLOW = flow/common.tcl flow/scan.tcl flow/pcl_field/setup.tcl $(FIELD_SDC)
+FIELD_FLOW = flow/common.tcl flow/scan.tcl flow/pcl_field/setup.tcl flow/pcl_field/hold.tcl flow/pcl_field/bands.tcl $(FIELD_SDC)
 
 FIELD_ENV = RESULTS_DIR=$(FIELD_LAYOUT) FINAL_DIR=$(FIELD_FINAL) DESIGN_NAME=pcl_field \
 	SDC_FILE=$(FIELD_SDC) SYNTH_NETLIST=$(FIELD_SYNTH)/pcl_field.v
 
-.PHONY: synth field-synth top-synth field-floorplan field-pdn field-place field-clock \
+.PHONY: synth field-synth field-floorplan field-pdn field-place field-clock \
 	field-route field-final field-check ci-flow clean-field
 
 synth: field-synth top-synth
 field-synth: $(FIELD_SYNTH)/pcl_field.v
-top-synth: $(TOP_SYNTH)/pcl_top.v
 field-floorplan: $(FIELD_LAYOUT)/2_floorplan.odb
 field-pdn: $(FIELD_LAYOUT)/3_pdn.odb
 field-place: $(FIELD_LAYOUT)/4_place.odb
 field-clock: $(FIELD_LAYOUT)/5_clock.odb
 field-route: $(FIELD_LAYOUT)/6_route.odb
 field-final: $(FIELD_FINAL)/pcl_field.def
+field-gds: $(FIELD_FINAL)/pcl_field.gds
+field-views: $(FIELD_VIEWS)/pcl_field.lef
+field-picture: doc/images/pcl_field_layout.png
 
 # A step runs again only when the content of its inputs changes. Its key
 # file holds their hashes and the tool versions, and is written only when
@@ -59,12 +60,6 @@ $(FIELD_SYNTH)/key: $(RTL_FILES) tools/synth.tcl $(FIELD_SDC) FORCE
 
 $(FIELD_SYNTH)/pcl_field.v: $(FIELD_SYNTH)/key
 	$(call synthesize,pcl_field,$(FIELD_SDC),$(FIELD_SYNTH))
-
-$(TOP_SYNTH)/key: $(RTL_FILES) tools/synth.tcl $(TOP_SDC) FORCE
-	$(call update_key,$(RTL_DIR))
-
-$(TOP_SYNTH)/pcl_top.v: $(TOP_SYNTH)/key
-	$(call synthesize,pcl_top,$(TOP_SDC),$(TOP_SYNTH),pcl_field)
 
 $(FIELD_LAYOUT)/2_floorplan.key: $(FIELD_SYNTH)/pcl_field.v flow/pcl_field/floorplan.tcl $(FIELD_FLOW) FORCE
 	$(call update_key)
@@ -103,6 +98,46 @@ $(FIELD_FINAL)/pcl_field.def: $(FIELD_FINAL)/key
 	@mkdir -p $(FIELD_FINAL)
 	$(FIELD_ENV) $(call layout,flow/pcl_field/eco.tcl,$(FIELD_FINAL)/eco,placement power_grid routed)
 
+# GDS of the final layout, streamed with the kit's cells. The fakeram
+# macros have no layout in the kit and stay empty.
+PYTHON_EXE ?= python3
+FIELD_LEFS = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+	$(foreach vt,L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+	$(foreach ram,fakeram7_256x32 fakeram_256x64 fakeram_256x128,$(PLATFORM_DIR)/lef/$(ram).lef)
+FIELD_CELL_GDS = $(foreach vt,L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+
+$(FIELD_FINAL)/gds.key: $(FIELD_FINAL)/pcl_field.def flow/merge_gds.py FORCE
+	$(call update_key)
+
+$(FIELD_FINAL)/pcl_field.gds: $(FIELD_FINAL)/gds.key
+	$(PYTHON_EXE) flow/merge_gds.py --def $(FIELD_FINAL)/pcl_field.def \
+		--tech $(PLATFORM_DIR)/KLayout/asap7.lyt --lef $(FIELD_LEFS) --gds $(FIELD_CELL_GDS) \
+		--allow-empty '^fakeram' --out $@ > $(FIELD_FINAL)/gds.log 2>&1 || { tail -20 $(FIELD_FINAL)/gds.log; exit 1; }
+	@tail -1 $(FIELD_FINAL)/gds.log
+
+# Hand-off views for the top: the abstract and one Liberty view a corner,
+# each written in a session of its own
+$(FIELD_VIEWS)/key: $(FIELD_FINAL)/pcl_field.def flow/pcl_field/views.tcl $(FIELD_FLOW) FORCE
+	$(call update_key)
+
+$(FIELD_VIEWS)/pcl_field.lef $(FIELD_VIEWS)/pcl_field_ss.lib $(FIELD_VIEWS)/pcl_field_tt.lib \
+		$(FIELD_VIEWS)/pcl_field_ff.lib &: $(FIELD_VIEWS)/key
+	for corner in SS TT FF; do \
+		VIEW_CORNER=$$corner VIEWS_DIR=$(FIELD_VIEWS) $(FIELD_ENV) \
+		$(call layout,flow/pcl_field/views.tcl,$(FIELD_VIEWS)/views_$$corner,) || exit 1; \
+	done
+
+# Layout picture for the documents
+OPENROAD ?= openroad
+$(FIELD_DIR)/picture.key: $(FIELD_FINAL)/pcl_field.def flow/pcl_field/picture.tcl FORCE
+	$(call update_key)
+
+doc/images/pcl_field_layout.png: $(FIELD_DIR)/picture.key
+	@mkdir -p $(@D)
+	QT_QPA_PLATFORM=offscreen PICTURE=$@ PICTURE_WIDTH=700 $(FIELD_ENV) \
+		$(OPENROAD) -no_splash -exit flow/pcl_field/picture.tcl > $(FIELD_DIR)/picture.log 2>&1 \
+		|| { tail -20 $(FIELD_DIR)/picture.log; exit 1; }
+
 # Floorplan and scan targets on the placed partition
 CHECK_DEF ?= $(FIELD_LAYOUT)/4_place.def
 
@@ -116,6 +151,8 @@ ci-flow: field-place field-check
 clean-field:
 	rm -rf $(FIELD_DIR)
 
+include flow/pcl_top/top.mk
+
 # ---------------------------------------------------------------------------
 # Checks
 # ---------------------------------------------------------------------------
@@ -123,7 +160,7 @@ clean-field:
 SIGNOFF ?= signoff
 CHECK_DIR = $(BUILD_DIR)/checks
 
-.PHONY: lint field-equiv field-early top-early bench-check ci
+.PHONY: lint field-equiv field-early top-early bench-check field-paths ci
 
 lint:
 	scripts/lint_rules.sh $(BUILD_DIR)/lint
@@ -131,6 +168,12 @@ lint:
 # The last netlist of the CI flow against the RTL
 field-equiv: field-place
 	$(call prove_equal,designs/pcl_field.json,$(FIELD_LAYOUT)/4_place.v,$(FIELD_SYNTH)/stages,$(FIELD_DIR)/equiv)
+
+# Level loop and result address at placement
+field-paths: field-place
+	$(FIELD_ENV) REPORT_STAGE=4_place REPORT_FILE=$(FIELD_LAYOUT)/4_place_level_paths.rpt \
+	$(call layout_read,scripts/report_level_paths.tcl,$(FIELD_LAYOUT)/4_place_level_paths.log)
+	@cat $(FIELD_LAYOUT)/4_place_level_paths.rpt
 
 field-early: field-place
 	$(SIGNOFF) run signoff/pcl_field.toml --early $(FIELD_LAYOUT)/4_place.def --out $(CHECK_DIR)/field_early
