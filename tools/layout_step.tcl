@@ -1,5 +1,15 @@
 # One layout step under the tool's end checks (LAYOUT_CHECKS), then the step's script
+# Messages that stop no step:
+#   STA-1556  with several corners loaded the end checks time the first one
+#             only; the steps report every corner themselves
+#   DRT-9890  the router checks no density rule of the technology LEF
+#   LPN-0006  a timing model leaves out exceptions between clocks, which
+#             only makes it tighter
+#   STA-3793  the top ties each partition's part_id pins to constants, which
+#             the partition's timing model flags
 if {$::env(LAYOUT_CHECKS) ne ""} {
-  check_run $::env(LAYOUT_CHECKS)
+  check_run -allow {STA-1556 DRT-9890 LPN-0006 STA-3793} $::env(LAYOUT_CHECKS)
+} else {
+  check_run -allow {STA-1556 DRT-9890 LPN-0006 STA-3793}
 }
 source $::env(LAYOUT_SCRIPT)

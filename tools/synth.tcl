@@ -17,6 +17,9 @@ foreach vt {L SL} {
     lappend cell_libs $platform/lib/NLDM/asap7sc7p5t_[subst $group]
   }
 }
+# The top's port driver is an RVT buffer: its library is read for timing
+# alone and its cells are barred below.
+lappend cell_libs $platform/lib/NLDM/asap7sc7p5t_INVBUF_RVT_SS_nldm_220122.lib.gz
 read_liberty {*}$cell_libs
 read_liberty {*}[lmap ram {fakeram7_256x32 fakeram_256x64 fakeram_256x128} {
   string cat $platform/lib/NLDM/$ram.lib
@@ -27,7 +30,7 @@ read_lef $platform/lef/asap7sc7p5t_28_L_1x_220121a.lef $platform/lef/asap7sc7p5t
 # Cells
 # Every flop must have a scan twin for the swap after the floorplan
 # (DFFHQN to SDFH), so the Q-output and asynchronous flops are barred.
-set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* DFFHQx4* DFFLQx4* DFFASRHQN* DHL* DLL*
+set_dont_use {*_ASAP7_75t_R *x1p*_ASAP7* *xp*_ASAP7* SDF* DFFHQx4* DFFLQx4* DFFASRHQN* DHL* DLL*
               ICGx2* ICGx3* ICGx4* ICGx5* ICGx6* ICGx8* ICGx1_ASAP7_75t_SL}
 set_tie_cells -high {TIEHIx1_ASAP7_75t_L H} -low {TIELOx1_ASAP7_75t_L L}
 
