@@ -67,11 +67,11 @@ foreach inst $fields {
 }
 
 # Spine
-# Rows are kept only between the two rows of partitions, a little short of
-# the west and east edges so that the spine's M6 straps stay clear of the
-# pins there. The core is then the spine, and every cell, tap and rail of
-# the top lies in it. One row next to each partition is left out, because
-# the outer rails would otherwise touch the partition's blockages.
+# Rows are kept only between the two rows of partitions, and the core is
+# set to them, so every cell, tap and rail of the top lies in the spine.
+# They stop short of the west and east edges to keep the spine's M6 straps
+# clear of the pins, and one row short of each partition, whose blockages
+# the outer rails would otherwise touch.
 set first_site [expr {round($edge_gap / $site_width)}]
 set sites [expr {int(floor(($width - 2 * $edge_gap) / $site_width))}]
 set rows_low [expr {$spine_low + $spine_margin_rows * $row_height}]
@@ -93,7 +93,8 @@ $block setCoreArea [odb::new_Rect [dbu [expr {$first_site * $site_width}]] [dbu 
 puts "floorplan: spine of $spine_rows rows of $sites sites"
 
 # Taps
-tapcell -distance $tap_distance -tapcell_master $tap_cell -endcap_master $tap_cell -halo_width_x 0 -halo_width_y 0
+tapcell -distance $tap_distance -tapcell_master $tap_cell -endcap_master $tap_cell \
+  -halo_width_x 0 -halo_width_y 0
 
 # Pins
 # Key, ring, clocks, resets and test ports enter the spine from the west,

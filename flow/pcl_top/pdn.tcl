@@ -4,7 +4,6 @@ source [file join $top_dir bump_sources.tcl]
 load_top_stage 2_floorplan
 
 set block [ord::get_db_block]
-set die [$block getDieArea]
 set core [$block getCoreArea]
 
 # Supplies
@@ -14,14 +13,15 @@ global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
 # Spine
-# Rails on M1 and M2, tied by M3 straps to M6 straps that cross the spine.
-# M3 rather than M5 takes the rails up, so that no via stack lands on M4,
-# which carries most of the spine's east-west buses.
+# Rails on M1 and M2, tied by M3 straps to M6 straps that run along the
+# spine. M3 rather than M5 takes the rails up, so that via stacks land on
+# M4, which carries most of the spine's east-west buses, only where the M3
+# and M6 straps cross and not on every rail.
 define_pdn_grid -name spine -voltage_domains CORE
 add_pdn_stripe -grid spine -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid spine -layer M2 -width 0.018 -followpins
-add_pdn_stripe -grid spine -layer M3 -width 0.09 -spacing 2.61 -pitch $spine_strap_pitch -offset 1.35
-add_pdn_stripe -grid spine -layer M6 -width 0.288 -spacing 0.096 -pitch $spine_cross_pitch -offset 2.0
+add_pdn_stripe -grid spine -layer M3 -width 0.09 -spacing 2.61 -pitch $spine_m3_pitch -offset 1.35
+add_pdn_stripe -grid spine -layer M6 -width 0.288 -spacing 0.096 -pitch $spine_m6_pitch -offset 2.0
 add_pdn_connect -grid spine -layers {M1 M2}
 add_pdn_connect -grid spine -layers {M2 M3}
 add_pdn_connect -grid spine -layers {M3 M6}
@@ -29,7 +29,9 @@ add_pdn_connect -grid spine -layers {M3 M6}
 # Upper grid
 # M7 runs the full height of the die over spine and partitions alike, M8
 # crosses the die, and M9 runs under the bump columns only, one set of
-# straps centred on each column with the column's net.
+# straps centred on each column with the column's net. Offsets count from
+# the core, which is the spine, so the M8 offset is negative to start the
+# straps at the die's south edge.
 add_pdn_stripe -grid spine -layer M7 -width 0.544 -spacing 4.856 -pitch $m7_pitch -offset 2.7 \
   -extend_to_boundary
 add_pdn_stripe -grid spine -layer M8 -width 1.6 -spacing 1.0 -pitch $m8_pitch \

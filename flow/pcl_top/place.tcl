@@ -89,6 +89,7 @@ foreach net {VDD VSS} {
     }
   }
 }
+# Each feed point is a square as wide as its strap, as sign-off takes it.
 set points [landing_points $bumps [bump_sites $bumps [um [$die xMax]] [um [$die yMax]]] $wires]
 set supply [dict create VDD $supply_volts VSS 0.0]
 foreach net {VDD VSS} {

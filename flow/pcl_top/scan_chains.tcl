@@ -40,7 +40,8 @@ proc ring_order {fields} {
     }
   }
   set order {}
-  for {set inst $first} {$inst ne ""} {} {
+  set inst $first
+  while {$inst ne "" && [llength $order] <= [dict size $fields]} {
     lappend order $inst
     set name [$inst getName]
     set inst [expr {[dict exists $next $name] ? [dict get $next $name] : ""}]
@@ -111,7 +112,6 @@ proc splice_segment {chain flops start_net target report} {
   [$end findITerm Y] connect $previous
   $target disconnect
   $target connect $previous
-  return [llength $order]
 }
 
 proc stitch_top_chains {master report_file} {

@@ -45,9 +45,8 @@ set pin_layers {M4 M6}
 
 # Power grid
 set bump_file [file join $top_dir bumps.txt]
-set rail_pitch 0.54
-set spine_strap_pitch 5.4
-set spine_cross_pitch 10.0
+set spine_m3_pitch 5.4
+set spine_m6_pitch 10.0
 set m7_pitch 10.8
 set m8_pitch 5.2
 set m9_straps 3
@@ -55,6 +54,8 @@ set m9_strap_pitch 5.6
 
 # Placement
 set place_density 0.40
+set dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFF* DHL* DLL* ICG* *_ASAP7_75t_R}
+
+# Static drop estimate at the slow corner's supply
 set field_peak_mw 30.0
 set supply_volts 0.63
-set dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFF* DHL* DLL* ICG* *_ASAP7_75t_R}

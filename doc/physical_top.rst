@@ -1,0 +1,410 @@
+Physical design of the classifier top
+=====================================
+
+The top ``pcl_top`` is eight copies of the field-lookup partition in two rows
+of four, with a horizontal spine between the rows that holds every cell of the
+top. The lower row, ``g_field[0]`` to ``g_field[3]``, keeps the partition's
+pins on its north edge, and the upper row, ``g_field[4]`` to ``g_field[7]``,
+is mirrored about the x axis so that its pins face south. Both rows face the
+spine, and bit *j* of the two partitions of a column leaves at the same x.
+Keys enter the spine at the west end and results leave it at the east end.
+The scripts find the partitions by their master and the ports by name, and
+take every size from the partition's abstract, so the same scripts serve any
+rule count. The figures below are for 768 rules.
+
+
+Outline
+-------
+
+The partition is 193.968 x 149.04 um. Columns stand 9.984 um apart, the
+widest channel under 10 um that keeps every partition on the 0.048 um M5
+track grid of its pins. The spine is 39.96 um (148 rows), derived below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Size
+     - Derivation
+     - um
+   * - Column pitch
+     - 193.968 + 9.984
+     - 203.952
+   * - Die width
+     - 4 x 193.968 + 3 x 9.984, rounded up to whole sites
+     - 805.842
+   * - Die height
+     - 2 x 149.04 + 39.96
+     - 338.04
+
+The die is 0.272 mm\ :sup:`2`, of which the partitions take 85%.
+
+.. list-table:: Partitions (lower-left corner of each)
+   :header-rows: 1
+
+   * - Column
+     - Lower row (``R0``)
+     - Upper row (``MX``)
+     - x (um)
+   * - 0
+     - ``g_field[0]``
+     - ``g_field[4]``
+     - 0
+   * - 1
+     - ``g_field[1]``
+     - ``g_field[5]``
+     - 203.952
+   * - 2
+     - ``g_field[2]``
+     - ``g_field[6]``
+     - 407.904
+   * - 3
+     - ``g_field[3]``
+     - ``g_field[7]``
+     - 611.856
+
+The lower row stands at y = 0 and the upper row at y = 189.0.
+
+
+Spine
+-----
+
+The spine is sized by its east-west wiring. The busiest cut is between
+columns 0 and 1, where these buses cross it:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bus
+     - Wires
+   * - Key fields of columns 1 to 3, and the key's valid
+     - 193
+   * - Valid and tag delay line
+     - 17
+   * - Column 0's vector and error, to the west half AND
+     - 769
+   * - West half's vector to the group priority (about a third of it at
+       this cut)
+     - 256
+   * - Ring hops from partition 0 to 1 and from 5 to 4
+     - 66
+   * - Resets, ring hold, test and scan
+     - 20
+   * - **Total**
+     - **1,321**
+
+A spine of height *h* um offers h/0.048 tracks on M4 and h/0.064 on M6, and
+about half of its M2 tracks are left between the cells' pins. At 40 um that
+is 833 + 625 + 555 = 2,013 tracks, less about 50 under the spine's M6
+straps, so the cut is 67% full. This is about what the global router fills
+before detours start. The M6 bands that the partitions keep free add 259
+tracks each, three bands a partition, but a route into a band climbs on M7
+or detours through a channel at both ends, so we keep them for overflow. We
+checked the choice with the global router on the placed design (768 rules,
+no layer adjustment):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Spine (um)
+     - First routes short of tracks
+     - Tightest area after repair
+     - Die above 100%
+   * - 30.24
+     - 5,967 edges
+     - 113%
+     - 0.2%
+   * - 39.96
+     - 3,343 edges
+     - 104%
+     - 0.0%
+   * - 50.22
+     - 4,369 edges
+     - 100%
+     - 0.0%
+
+At 30 um some areas are beyond what the detailed router can fill. At 40 um
+a trial detailed route of the placed design ended with no violations, so
+another 10 um of die height would buy little. M7, which every route into a
+band takes, was under 1% used at each height, so the bands stay spare.
+
+The spine's rows stop one row short of each partition, because the outer
+rails would otherwise touch the partition's blockages, and 2.16 um short of
+the west and east edges, so that the spine's M6 straps end clear of the
+pins. That leaves 146 rows of 801.468 um, and the core of the top is exactly
+these rows. Taps go every 25 um along each row, with end caps, 2,660 in all.
+
+The top's cells fill about 10% of the spine: 17,437 cells (5,447 scan flops,
+6,436 gates, 1,282 inverters, 4,248 buffers, nearly all from repair, and
+24 ties) and 3,170 um\ :sup:`2` after placement. Wiring, not area, sets the
+spine.
+
+
+Channels
+--------
+
+The 9.984 um channels hold no rows, since a row under 14 um can't take a tap.
+They carry wires only: a channel is the one place where M3 and M5 can run
+from the spine up to the M6 bands over a partition without crossing it on
+M7. The M7, M8 and M9 straps cross the channels like the rest of the die.
+
+
+Pins
+----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Ports
+     - Pins
+   * - West
+     - ``clk``, ``ring_clk``, ``rst_n``, ``ring_rst_n``, ``key_valid``,
+       ``key_data``, ``key_tag``, ``ring_in_*``, ``ring_out_*``, ``scan_en``,
+       ``test_mode``, ``scan_in``, ``scan_out``
+     - 363
+   * - East
+     - ``result_valid``, ``result_hit``, ``result_error``, ``result_rule``,
+       ``result_tag``
+     - 29
+
+The partitions block M1 to M6 over their whole height, so both edges take
+pins only within the spine's 39.96 um. Pins are on M4 and M6 at two tracks
+apart at least, which gives 2,840 slots for 392 pins. The pin placer orders
+them by the placement.
+
+
+Partition views
+---------------
+
+The top sees the partition through its abstract and its timing models. The
+abstract must block M1 to M5 and M6 outside the three bands, and nothing
+beyond the outline: a blockage that reaches even 23 nm past the pin edge
+shorts the top's wires to every pin there (12,305 of 12,451 violations in a
+trial route, none once the blockages ended at the outline). Its supply pins
+are the M6 straps alone. The timing models come one corner a session, from
+a constraint file without ``set_driving_cell``, and from the partition after
+its clock tree, so that the clock pin shows the tree's root and the model
+carries the tree's latency.
+
+
+Power grid
+----------
+
+Bumps
+~~~~~
+
+Supply enters only at the package's bumps, which ``flow/pcl_top/bumps.txt``
+describes: a 50 um array whose first centre is at (25, 25) um, columns
+alternating VDD and VSS from VDD, landing on M9 under a 16 um pad. On this
+die that is 16 columns of 7 bumps, 56 for each net, VDD at x = 25, 125, ...,
+725 and VSS at x = 75, 175, ..., 775.
+
+Grid
+~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Shape
+     - Width (um)
+     - Pitch (um)
+   * - M1, M2
+     - rails on every spine row
+     - 0.018
+     - 0.54
+   * - M3
+     - VDD and VSS straps in the spine, 2.7 um apart
+     - 0.09
+     - 5.4
+   * - M6
+     - four VDD and VSS pairs along the spine, 0.096 um apart
+     - 0.288
+     - 10.0
+   * - M7
+     - VDD and VSS straps over the full height, 5.4 um apart
+     - 0.544
+     - 10.8
+   * - M8
+     - VDD and VSS straps over the full width, 1.0 um apart
+     - 1.6
+     - 5.2
+   * - M9
+     - three straps of the column's net under each bump column
+     - 1.6
+     - 5.6 within a set, 100 between sets
+
+M3 takes the rails up instead of the usual M5, so that the spine's M4 is
+broken only where the M3 and M6 straps cross (1,189 stacks) and not at every
+rail. Over the partitions the M7 straps land on the partitions' M6 supply
+pins, about 660 via arrays a partition. The via cut pitch is 0.078 um from M6
+to M7, which keeps the V6 arrays within the deck's spacing, and 0.114 um from
+M8 to M9. M8 and M9 carry no signals.
+
+The M8 straps keep 1.0 um apart, the spacing that the rules ask of long
+wires this wide. We asked for five M9 straps a set at 2.8 um, but the grid
+generator dropped every second one, so each pad lands on three straps
+5.6 um apart.
+
+Static drop
+~~~~~~~~~~~
+
+The limit at the top is 1.8% of the supply, from the bumps to every
+partition pin and spine cell. The place step estimates it with every
+partition drawing 30 mW at its M6 pins, the spine's cells at their
+computed power, 251 mW in all, at the slow corner's 0.63 V, fed at nine
+points on the three straps under each pad. The current is about 400 mA, or
+7 mA a bump. M8 carries it sideways from a column to the next column of the
+other net, 50 um, and 75 um at the edges that have no bump column of their
+own net nearby (the west for VSS, the east for VDD), which is where the drop
+is worst.
+
+.. list-table:: Drop at each partition (% of 0.63 V)
+   :header-rows: 1
+
+   * - Partition
+     - VDD
+     - VSS
+   * - ``g_field[0]``
+     - 0.59
+     - 0.99
+   * - ``g_field[1]``
+     - 0.67
+     - 0.57
+   * - ``g_field[2]``
+     - 0.62
+     - 0.56
+   * - ``g_field[3]``
+     - 1.25
+     - 0.60
+   * - ``g_field[4]``
+     - 0.50
+     - 1.01
+   * - ``g_field[5]``
+     - 0.57
+     - 0.54
+   * - ``g_field[6]``
+     - 0.52
+     - 0.54
+   * - ``g_field[7]``
+     - 1.14
+     - 0.59
+
+The worst spine cell is at 0.70%. With one source at each bump centre
+instead of the pad, the worst was 2.2% (at 512 rules), so the pad's spread
+matters as much as the grid. These are estimates: the partitions' power is the
+planned peak, not a measured one.
+
+Sources for sign-off
+~~~~~~~~~~~~~~~~~~~~
+
+``flow/pcl_top/bump_sources.tcl`` reads the bump description and the grid's
+DEF and writes the ``[power]`` sources for sign-off: for every bump on the
+die, three points (the pad's centre and 0.8 um inside its two ends) on every
+strap of the bump's net under the pad. The place step feeds its own estimate
+from the same points. ``make top-sources`` writes them to
+``build/pcl_top/power_sources.toml`` (1,008 points).
+
+
+Scan
+----
+
+The flops are swapped for their scan twins after the floorplan and stitched
+after a first global placement, which is neither timing nor routability
+driven so that no buffer lands on the nets that the stitching follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chain
+     - Clock
+     - Top flops
+     - Then
+   * - 0 to 7
+     - ``clk``
+     - 670 or 671
+     - partition *i*'s ``clk`` chain
+   * - 8
+     - ``ring_clk``
+     - 85
+     - every partition's ``ring_clk`` chain, in ring order
+
+The top's ``clk`` flops are cut into four groups from west to east by count,
+and each group into a lower and an upper half, one share for each partition.
+The ring order (0, 1, 2, 3, 7, 6, 5, 4) is traced from the ring nets, and
+chain 8 is threaded through the partitions' ``scan_in[1]`` and
+``scan_out[1]`` in that order. Each top segment ends on an inverter after an
+odd number of flops and a buffer after an even one, so the segment passes its
+input unchanged. Its last flop never feeds a partition's data pin, because the
+partition's timing model would then see its scan input and that data input
+switch as one, and it is never a synchronizer's first stage.
+``scan_chains.txt`` in the layout folder lists every chain.
+
+
+Flow
+----
+
+Each step saves its database, DEF and netlist under ``build/pcl_top/layout``
+and runs again only when one of its inputs changes. The partition's abstract
+and timing model are ``FIELD_LEF`` and ``FIELD_LIB``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Command
+     - Step
+   * - ``make top-synth``
+     - synthesis with the partition as a black box
+   * - ``make top-floorplan``
+     - outline, partitions, spine rows, taps, pins, scan swap
+   * - ``make top-pdn``
+     - power grid on the bumps
+   * - ``make top-place``
+     - global placement, stitching, repair, legal placement, placed timing
+       and the drop estimate
+   * - ``make top-sources``
+     - sign-off's power sources at the bumps
+   * - ``make top-clock``, ``top-route``, ``top-final``
+     - clock tree, routing, fill and hand-off
+
+A step fails on a constraint that matches nothing, on an endpoint without a
+constraint, on an illegal placement and on an unconnected supply pin.
+
+
+Placed timing
+-------------
+
+At placement (768 rules, slow corner, derates and uncertainty, estimated
+wires, ideal clocks) every path of the top meets 943 ps: the worst slack is
+83.7 ps and the total negative slack is 0.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Path
+     - Worst slack (ps)
+   * - Key port to key register
+     - 106
+   * - Key register to partition inputs
+     - 188
+   * - Partition outputs to column AND
+     - 392
+   * - Column AND to half AND
+     - 332
+   * - Half AND to group priority (final AND and lowest set bit)
+     - 84
+   * - Group priority and reset to result register
+     - 160
+   * - Result register to ports
+     - 85
+
+The group priority is the tightest path. Its lowest-set-bit search over 64
+bits is built as a chain of about 25 gates, not a tree. Hold is left to the
+clock tree step, and at placement the worst hold is -7.4 ps on the key and
+ring input registers.
+
+These figures rest on interim views of the partition, written from its placed
+database before its clock tree, so they are estimates. The partition's clock
+pin then loads about 1 pF and its outputs carry no internal clock latency, so
+the clock tree and flat timing across the boundary need the views of the
+built partition.
