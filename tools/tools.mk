@@ -38,3 +38,20 @@ simulate = $(POPPY) sim -f $(1) --top $(2) --seed $(3)
 # Equivalence of a layout netlist against the RTL, scan held off
 # $(call prove_equal,DESIGN_JSON,NETLIST,SYNTH_STAGES,OUT_DIR)
 prove_equal = PLATFORM_DIR=$(PLATFORM_DIR) python3 tools/equivalence.py $(1) $(2) $(3) $(4) $(NUM_CORES)
+
+# ---------------------------------------------------------------------------
+# Scan shift and four-state checks
+# ---------------------------------------------------------------------------
+
+CHECK_THREADS ?= 4
+
+# One simulation with a wall-clock limit, its output kept in LOG. A failed
+# check, a crash and the limit all end with a non-zero exit. A netlist starts
+# from X with the kit's cell models and no delays.
+# $(call simulate_rtl,FILE_LIST,TOP,LOG,SECONDS)
+# $(call simulate_netlist,FILE_LIST,TOP,LOG,SECONDS)
+simulate_logged = timeout $(4) $(POPPY) sim -f $(1) --top $(2) --seed 1 $(5) \
+	--threads $(CHECK_THREADS) --build-threads $(CHECK_THREADS) > $(3) 2>&1 \
+	|| { tail -30 $(3); echo "simulation failed or ran past $(4) s, see $(3)"; exit 1; }
+simulate_rtl = $(call simulate_logged,$(1),$(2),$(3),$(4),)
+simulate_netlist = $(call simulate_logged,$(1),$(2),$(3),$(4),-nospecify)
