@@ -189,3 +189,5 @@ bench-check:
 	$(SIGNOFF) run signoff/pcl_top.toml --only $(BENCH_CHECKS) --out $(CHECK_DIR)/top_bench
 
 ci: lint bench-check ci-flow field-equiv field-early top-early
+
+include scripts/checks.mk
