@@ -12,4 +12,13 @@ if {$::env(LAYOUT_CHECKS) ne ""} {
 } else {
   check_run -allow {STA-1556 DRT-9890 LPN-0006 STA-3793}
 }
+# Crosstalk repair
+# laypnr's repair buffers every net into or over a hardened block against
+# crosstalk from its neighbours, which no limit of ours asks for (7,089
+# buffers on the classifier top's global routes). The setting is kept in
+# the database, so a step calls this after read_db.
+proc skip_noise_repair {} {
+  set_signoff_parts -noise_cures 0
+}
+
 source $::env(LAYOUT_SCRIPT)
