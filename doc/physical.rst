@@ -339,8 +339,19 @@ inputs changes.
      - floorplan and scan targets on the placed DEF
    * - ``make ci-flow``
      - all of the above, as CI runs it
-   * - ``make field-clock``, ``field-route``, ``field-final``
-     - clock tree, routing, fill and hand-off views
+   * - ``make field-clock``
+     - input buffers, clock trees, SRAM clock branches, setup and hold repair
+   * - ``make field-route``
+     - global routing, repair on global routes, fill, detailed routing
+   * - ``make field-final``
+     - ECO rounds on extracted parasitics, final database, DEF, netlist and SPEF
+       in ``build/pcl_field/final``
+   * - ``make field-gds``
+     - ``build/pcl_field/final/pcl_field.gds``, streamed with the kit's cells
+   * - ``make field-views``
+     - abstract and Liberty views for the top in ``build/pcl_field/views``
+   * - ``make field-picture``
+     - the layout picture in ``doc/images``
 
 A step fails on a constraint that matches nothing, on an endpoint without a
 constraint or an input or output without a delay, on an illegal placement
@@ -385,3 +396,285 @@ wires, ideal clocks) every path meets 943 ps, and the worst endpoint of
      - 73
 
 These rest on the SRAMs' typical-only model and are estimates.
+
+
+Clock tree
+----------
+
+Both clocks get a buffered tree with a ``BUFx12`` root and ``BUFx4`` to
+``BUFx12`` in the tree, and skew bounded to 25 ps. Clock wires are estimated
+on M5 (about 19 ohm/um), which the trunks take, rather than by the
+platform's mean of all layers (51 ohm/um). From this step on every layout
+step times the slow (SS) and the fast (FF) corner in one session. The SRAM
+views are typical only and serve both corners, so the FF corner reads a copy
+of each under a library name of its own.
+
+.. list-table:: Trees at the slow corner (768 rules)
+   :header-rows: 1
+
+   * - Clock
+     - Sinks
+     - Buffers
+     - Latency (ps)
+     - Skew (ps)
+     - Largest slew at a register (ps)
+   * - ``clk``
+     - 1,439
+     - 77, and 14 for the SRAMs
+     - 250 to 260
+     - 11
+     - 33
+   * - ``ring_clk``
+     - 222
+     - 33
+     - 129 to 143
+     - 15
+     - 28
+
+Before the tree, every switching input gets a buffer at its pin (73) and
+``scan_en`` a buffer tree (50 nets, at most 57 loads a net). After the tree
+the constraints are read again with the tree marked as built, so that the
+port budgets count from the mean clock arrival at the registers.
+
+SRAM clocks
+~~~~~~~~~~~
+
+Left to itself the tree builder puts the 14 SRAMs on a subtree of their own,
+which a first trial clocked 40 to 60 ps apart from the registers beside
+them. Their clock pins are therefore taken off before the tree is built.
+Afterwards each SRAM gets a buffer beside its clock pin, first of the
+nearest leaf's size and driven from the net that feeds that leaf, so that
+it sees about the registers' latency.
+
+The node SRAMs need more care, because each one closes a level loop: the
+previous level's read, the correction, the count, the add and the address
+mux end at its address pins. At the slow corner the loop is long (about
+900 ps), but its shortest path is under 100 ps at the fast corner, where
+the SRAM asks for 50 ps of hold. The plan keeps hold padding off the loop,
+so the loop's hold is met with the SRAM's clock. For each loop SRAM the
+flow tries its buffer on the nets up to two levels above the leaf and in
+each of the three sizes. It keeps the first choice that leaves every margin
+(15 ps of hold at FF, 10 ps of setup at SS on the address and on the read)
+20 ps over, or else the choice that balances them best.
+
+.. list-table:: Node SRAM clocks after the tree (estimated wires)
+   :header-rows: 1
+
+   * - SRAM
+     - Buffer
+     - Loop hold at FF (ps)
+     - Address setup at SS (ps)
+     - Read at SS (ps)
+   * - level 1
+     - ``BUFx8``, three levels above the registers
+     - 169
+     - 266
+     - 92
+   * - level 2
+     - ``BUFx4``, two levels above the leaves
+     - 37
+     - 42
+     - 117
+   * - level 3
+     - ``BUFx4``, two levels above the leaves
+     - 31
+     - 35
+     - 121
+   * - level 4
+     - ``BUFx4``, two levels above the leaves
+     - 25
+     - 30
+     - 112
+   * - level 5
+     - ``BUFx4``, two levels above the leaves
+     - 25
+     - 35
+     - 117
+   * - level 6
+     - ``BUFx4``, two levels above the leaves
+     - 32
+     - 38
+     - 145
+
+Level 1 is fed straight from the root read, whose 220 ps clock-to-output
+leaves its loop far from hold.
+
+Hold repair
+~~~~~~~~~~~
+
+Hold is repaired to 15 ps at both corners. The case analysis on
+``scan_en`` is taken off for the hold repair alone, so that the chain hops
+of shift mode are padded with the functional paths. Hold does not depend on
+the period, so this covers shift mode too.
+
+The loop nets are found by tracing the netlist: the nets in the fan-in of a
+node SRAM's address that lie within one register of the previous SRAM's
+read data (506 nets in six loops). They and the loop registers are held
+(``set_dont_touch``) while hold is repaired. Otherwise the repair slows a
+loop register for its scan hop and puts the loop behind a buffer, which a
+first trial did. A chain hop out of a loop register first gets a ``BUFx2``
+and a net of its own, where it can be padded (115 hops). Setup repair also
+pads the hold that its own moves break, so hold buffers that it left on a
+loop are taken off before the hold repair. The step fails if a hold buffer
+is left on a loop, and the timing report gives each loop's hold and setup.
+The same repair runs again after global routing and in the ECO step.
+
+
+Routing
+-------
+
+Signals and clocks are routed on M2 to M6, with M1 for pin access alone. The
+three M6 bands are routing blockages, so neither router enters them, and the
+step reads the routed DEF back and fails on any wire, via or patch of the
+partition inside a band.
+
+Global routing keeps a quarter of the tracks on M2 to M4 for pin access and
+a twentieth on M5 and M6. The first route, with a quarter on every layer,
+overflowed on 93 gcell edges, each by one track. All of them were horizontal
+and lay over the rule SRAMs, between band 3 and the north edge, where M6 is
+the only horizontal layer and carries the ``match_vector`` bits and the
+write data to their SRAMs. M5 and M6 reach no cell pin, so they don't need
+the margin, and with a twentieth the route ends without overflow. The step
+fails on any overflow, after the first route and after the repair.
+
+The pins are placed before the power grid, so two ring pins landed on an M5
+strap and shorted to it. Placement now starts by moving every signal pin
+that a strap of its layer covers, or comes within two spacings of, to the
+nearest free track of the same edge.
+
+After global routing the flow repairs slew, setup and hold on the global
+routes, legalizes, and fills every row gap with decaps and fillers of both
+threshold voltages before detailed routing, so that the router sees their
+metal. The technology LEF has no antenna rules, so no antenna repair runs.
+
+.. list-table:: Routed partition (768 rules)
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - Overflow after global routing
+     - 0
+   * - Router violations after detailed routing
+     - 0
+   * - Wire length (signals)
+     - 157,000 um
+   * - Cell area, without fill and taps
+     - 1,233 um\ :sup:`2`
+   * - Utilization (cells, taps and macros over the core)
+     - 50.4%
+   * - SLVT cells
+     - 311 of 8,123 (3.8%)
+
+
+ECO
+---
+
+The ECO step works on the routed database. It writes the design out first,
+because extraction drops the router's patches, then extracts parasitics and
+looks for what is left: negative setup, hold under 10 ps at either corner
+(with ``scan_en`` free), and slew, capacitance or fanout over their limits.
+We keep 10 ps of hold because flat timing at the top reads hold inside the
+partition a few ps worse than the partition alone.
+
+Each round removes the fill, opens an incremental global route, repairs,
+and legalizes with every unchanged cell locked, so that only new and resized
+cells move. The nets of every added, resized or moved cell lose their wires,
+the global route is closed, the fill goes back in and the touched nets are
+routed again. A round writes the design and extracts again, and the step
+allows three rounds.
+
+One round is enough at present. It adds 36 hold buffers, routes 73 nets
+again with no violation, and raises the worst hold at FF from 5.7 to
+14.7 ps.
+
+
+Hand-off views
+--------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - File
+   * - Routed DEF, database, netlist, SPEF
+     - ``build/pcl_field/final/pcl_field.def``, ``.odb``, ``.v``, ``.spef``
+   * - GDS
+     - ``build/pcl_field/final/pcl_field.gds``
+   * - Abstract
+     - ``build/pcl_field/views/pcl_field.lef``
+   * - Liberty, SS, TT and FF
+     - ``build/pcl_field/views/pcl_field_ss.lib``, ``pcl_field_tt.lib``,
+       ``pcl_field_ff.lib``
+
+The GDS is streamed from the final DEF with KLayout, with every LEF named by
+its full path (the technology file's own LEF paths count from the DEF's
+folder, and vias go missing with only a warning when they don't resolve).
+Each cell's drawing comes from the kit's GDS. The fakeram macros have no
+layout in the kit and stay empty cells.
+
+Each Liberty view is written in a session of its own with one corner
+loaded, from a copy of the constraints without ``set_driving_cell``. With
+several corners loaded every view gets the slow clock-to-output, and the
+driving cell would be counted into every arc from an input. As a check,
+``match_vector`` leaves 279, 206 and 163 ps after ``clk`` at SS, TT and FF
+with the smallest load. The model leaves out the exceptions between the
+two clocks, which only makes it tighter.
+
+The abstract's M6 obstructions are cut back to the band edges, because the
+writer grows the partition's M6 shapes into the bands, where the partition
+has no metal. The top can route its buses over the partition there. The
+supply pins are the M6 straps outside the bands.
+
+.. image:: images/pcl_field_layout.png
+   :alt: Routed field-lookup partition, signal wiring without the power grid
+
+
+Sign-off
+--------
+
+The partition is signed off with ``signoff run signoff/pcl_field.toml`` on
+the final DEF and GDS. Between layouts we run only the timing groups
+(``--only slack,electrical``), which take about a minute here, and the whole
+run (about 17 minutes) once the layout has settled.
+
+.. list-table:: Timing at sign-off (extracted, 5% derates, 10% on the SRAMs)
+   :header-rows: 1
+
+   * - Mode and corner
+     - Setup slack (ps)
+     - Hold slack (ps)
+   * - ``func`` SS
+     - +101.3
+     - +21.6
+   * - ``func`` TT
+     - +261.9
+     - +18.3
+   * - ``func`` FF
+     - +281.6
+     - +12.4
+   * - ``shift`` SS, TT, FF
+     - +4,828 or more
+     - as in ``func``
+
+The worst setup path is the longest match so far in level 3, and the worst
+hold the level-5 address from level 4's word register at FF, a loop path
+met by the SRAM's clock. Registers at the ports sit within 11 ps of the
+mean clock arrival (47 ps allowed), and the largest clock slew at a register
+is 24 ps at TT (60 ps allowed). Every figure that touches an SRAM rests on
+its typical-only view and is an estimate.
+
+The two clocks' crossings are listed in the configuration: the request and
+the acknowledge of the table-write handshake as synchronisers, and the held
+command as data qualified by the synchronized request. The partition's
+resets arrive registered from the top on their own clocks, so they cross
+nothing here.
+
+The static drop check does not pass yet: 0.65% on VDD and 0.76% on VSS,
+against 0.6%. The check counts each SRAM at the power of its
+Liberty view (3.0 mW at this activity) plus the figure that the
+specification gives it, so the 14 SRAMs draw 66 mW of the 69.6 mW total.
+With the specification's figures alone they would draw 24.6 mW and the
+partition about 28 mW. The worst points lie where the grid has no M6
+straps close by: in the top rows of the rule channels, above the last M6
+strap, and in the trie channels under band 1. Either the power counted for
+the SRAMs or the grid in those places has to change for the check to pass.

@@ -172,7 +172,8 @@ proc scan_stitch {chains report} {
       $inverter setLocation $x $y
       $inverter setPlacementStatus PLACED
       [$inverter findITerm A] connect $previous
-      set previous [odb::dbNet_create $block "scan_out_inv_$index"]
+      # The net must not share the inverter's name, which a netlist can't hold.
+      set previous [odb::dbNet_create $block "scan_out_end_$index"]
       [$inverter findITerm Y] connect $previous
     }
     set port [$block findBTerm "scan_out\[$index\]"]

@@ -77,3 +77,14 @@ name = "fakeram_256x64"
 
 [[macro]]
 name = "fakeram_256x128"
+
+# Table writes from the ring into the core
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ring_node.request", "u_scheduler.acknowledge"]
+reason = "four-phase request and acknowledge of a table write, each through its own two-flop pcl_sync"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring_node.command_address", "u_ring_node.command_data", "u_ring_node.command_masked", "u_ring_node.command_memory"]
+reason = "the held command is stable from one ring cycle before the request rises until the acknowledge is seen, and the write scheduler uses it only while the synchronized request is up"

@@ -2,6 +2,7 @@ source [file join [file dirname [info script]] setup.tcl]
 
 load_stage 3_pdn
 set_dont_use $dont_use
+clear_pins_of_straps $pin_layer
 
 # First placement, for the scan order
 global_placement -timing_driven -routability_driven -density $place_density

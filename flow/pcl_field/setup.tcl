@@ -3,6 +3,8 @@
 set sram_masters {fakeram7_256x32 fakeram_256x64 fakeram_256x128}
 source [file join [file dirname [info script]] .. common.tcl]
 source $flow_dir/scan.tcl
+source $flow_dir/pcl_field/hold.tcl
+source $flow_dir/pcl_field/bands.tcl
 
 # Floorplan
 set utilization 0.50
@@ -37,3 +39,35 @@ set dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFF* DHL* DLL* ICG*}
 set utilization_window {0.48 0.55}
 set aspect_window {1.2 1.45}
 set slvt_share 0.35
+
+# Clock tree
+set corners {SS FF}
+set slow_corner SS
+set fast_corner FF
+set clock_layer M5
+set clock_root_buffer BUFx12_ASAP7_75t_L
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+set clock_skew 25
+set scan_enable_fanout 96
+set scan_hop_buffer BUFx2_ASAP7_75t_L
+set setup_margin 10
+set hold_margin 15
+set clock_balance 20
+
+# Routing
+# Global routing keeps a quarter of the tracks on M2 to M4 for pin access.
+# M5 and M6 reach no cell pin and carry the long runs over the SRAMs, so
+# they keep only a twentieth.
+set route_adjustments {M2 0.25 M3 0.25 M4 0.25 M5 0.05 M6 0.05}
+set fill_cells {}
+foreach vt {L SL} {
+  foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+    lappend fill_cells ${cell}_ASAP7_75t_$vt
+  }
+}
+
+# ECO
+# Flat timing at the top reads hold inside the partition a few ps worse
+# than the partition alone, so the routed partition keeps 10 ps.
+set eco_hold_margin 10
+set eco_rounds 3
