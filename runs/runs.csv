@@ -1,0 +1,9 @@
+run,commit,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,note
+001,8d8412f,pcl_field,clock,-271.0,-74246.1,,,,1181,test ports free in the clock step: false paths from test_mode and scan_en
+002,8d8412f,pcl_field,clock,40.7,0.0,0.7,,,1217,SRAM clocks on the leaf parent: loop hold at FF 0.7 ps
+003,8d8412f,pcl_field,clock,71.9,0.0,15.0,,,1224,SRAM clock branches chosen by the timer and loops held
+004,8d8412f,pcl_field,global route,,,,93,,1224,adjustment 0.25 on every layer: overflow over the rule SRAMs
+005,8d8412f,pcl_field,detailed route,,,,5,4,1228,0.10 on M5 and M6: two ring pins on an M5 strap
+006,8d8412f,pcl_field,eco,44.2,0.0,14.8,0,0,1228,0.05 on M5 and M6 and pins moved: clean route and one ECO round
+007,8d8412f,pcl_field,signoff,50.5,0.0,12.2,0,0,1228,whole sign-off: net named like its inverter and four bare input ports
+008,8d8412f,pcl_field,signoff,101.3,0.0,12.4,0,0,1233,whole sign-off: 22 passed; ir 0.65/0.76% of 0.6; bench still unfinished
