@@ -160,10 +160,19 @@ include flow/pcl_top/top.mk
 SIGNOFF ?= signoff
 CHECK_DIR = $(BUILD_DIR)/checks
 
-.PHONY: lint field-equiv field-early top-early bench-check field-paths ci
+.PHONY: lint field-equiv field-early top-early bench-check field-paths sram-views top-check ci
 
 lint:
 	scripts/lint_rules.sh $(BUILD_DIR)/lint
+
+# SRAM timing views for sign-off, with the kit's placeholder power taken out
+SRAM_VIEWS = $(foreach ram,fakeram7_256x32 fakeram_256x64 fakeram_256x128,$(BUILD_DIR)/sram_views/$(ram).lib)
+
+sram-views: $(SRAM_VIEWS)
+
+$(SRAM_VIEWS) &: scripts/sram_power_views.py
+	mkdir -p $(BUILD_DIR)/sram_views
+	python3 scripts/sram_power_views.py $(BUILD_DIR)/sram_views $(SRAM_LIBS)
 
 # The last netlist of the CI flow against the RTL
 field-equiv: field-place
@@ -175,16 +184,24 @@ field-paths: field-place
 	$(call layout_read,scripts/report_level_paths.tcl,$(FIELD_LAYOUT)/4_place_level_paths.log)
 	@cat $(FIELD_LAYOUT)/4_place_level_paths.rpt
 
-field-early: field-place
+# Floorplan targets of the placed top
+TOP_CHECK_DEF ?= $(TOP_LAYOUT)/4_place.def
+
+top-check: $(TOP_LAYOUT)/4_place.odb
+	$(TOP_ENV) PLACED_DEF=$(TOP_CHECK_DEF) \
+	$(call layout_read,scripts/check_top_floorplan.tcl,$(TOP_LAYOUT)/check_top_floorplan.log)
+	@tail -1 $(TOP_LAYOUT)/check_top_floorplan.log
+
+field-early: field-place sram-views
 	$(SIGNOFF) run signoff/pcl_field.toml --early $(FIELD_LAYOUT)/4_place.def --out $(CHECK_DIR)/field_early
 
-top-early: top-synth
+top-early: top-synth sram-views
 	$(SIGNOFF) run signoff/pcl_top.toml --early $(TOP_SYNTH)/pcl_top.v --out $(CHECK_DIR)/top_early
 
 # Source checks of both levels; the partition is tested where it stands
 BENCH_CHECKS ?= lock,design,bench
 
-bench-check:
+bench-check: sram-views
 	$(SIGNOFF) run signoff/pcl_field.toml --only $(BENCH_CHECKS) --out $(CHECK_DIR)/field_bench
 	$(SIGNOFF) run signoff/pcl_top.toml --only $(BENCH_CHECKS) --out $(CHECK_DIR)/top_bench
 

@@ -69,14 +69,20 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched after global placement"
 
+# SRAM power
+# The SRAMs are read through copies of the kit's views whose power tables
+# are zero, so that each draws exactly the figure that the limits add to it.
 [[macro]]
 name = "fakeram7_256x32"
+lib = { typical = "build/sram_views/fakeram7_256x32.lib" }
 
 [[macro]]
 name = "fakeram_256x64"
+lib = { typical = "build/sram_views/fakeram_256x64.lib" }
 
 [[macro]]
 name = "fakeram_256x128"
+lib = { typical = "build/sram_views/fakeram_256x128.lib" }
 
 # Table writes from the ring into the core
 [[crossing]]
