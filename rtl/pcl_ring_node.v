@@ -117,7 +117,12 @@ module pcl_ring_node (
             command_masked <= (header_length == 2'd3);
             word_index_q <= 2'd0;
         end else if (capturing_q & is_data) begin
-            command_data[32 * word_index_q +: 32] <= in_data_q;
+            case (word_index_q)
+                2'd0: command_data[31:0] <= in_data_q;
+                2'd1: command_data[63:32] <= in_data_q;
+                2'd2: command_data[95:64] <= in_data_q;
+                default: command_data[127:96] <= in_data_q;
+            endcase
             word_index_q <= word_index_q + 2'd1;
         end
     end
