@@ -55,3 +55,14 @@ simulate_logged = timeout $(4) $(POPPY) sim -f $(1) --top $(2) --seed 1 $(5) \
 	|| { tail -30 $(3); echo "simulation failed or ran past $(4) s, see $(3)"; exit 1; }
 simulate_rtl = $(call simulate_logged,$(1),$(2),$(3),$(4),)
 simulate_netlist = $(call simulate_logged,$(1),$(2),$(3),$(4),-nospecify)
+
+# ---------------------------------------------------------------------------
+# Bench runs
+# ---------------------------------------------------------------------------
+
+# Bench runs of tb/sim.mk in four states, TB_THREADS threads at most
+# $(call bench_run,FILE_LIST,SEED,PLUSARGS,LOG)
+# $(call bench_run_random_start,FILE_LIST,SEED,PLUSARGS,LOG): the design starts in random two-state values
+bench_run = $(POPPY) sim -f $(1) --top pcl_tb --seed $(2) --timescale 1ns/1ps \
+	--threads $(TB_THREADS) --build-threads $(TB_THREADS) $(3) > $(4) 2>&1
+bench_run_random_start = $(call bench_run,$(1),$(2),--two-state=random:$(2) --two-state-module pcl_top $(3),$(4))
