@@ -208,3 +208,4 @@ bench-check: sram-views
 ci: lint bench-check ci-flow field-equiv field-early top-early
 
 include scripts/checks.mk
+include tb/sim.mk

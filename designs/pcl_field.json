@@ -64,7 +64,15 @@
     "plusargs": [
       "+test=directed",
       "+test=random +seed=1",
-      "+test=workload +seed=2"
+      "+test=random +seed=2",
+      "+test=workload +seed=2",
+      "+test=errors",
+      "+test=writes",
+      "+test=core_reset",
+      "+test=ring_reset",
+      "+test=held_core_reset",
+      "+test=both_resets",
+      "+test=random_start +verilator+rand+reset+2"
     ],
     "timescale": "1ns/1ps",
     "instance": "dut.g_field[0].u_field"
