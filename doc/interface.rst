@@ -307,7 +307,8 @@ Table writes over the ring
 The ring
 ~~~~~~~~
 
-A ring word is ``valid`` and 32 bits of ``data``. The ring runs from
+A ring word is ``valid`` and 32 bits of ``data``. ``data`` carries no meaning
+in a cycle with ``valid`` at 0. The ring runs from
 ``ring_in`` through partitions 0, 1, 2, 3, 7, 6, 5 and 4 to ``ring_out``,
 one register stage at the top's entry, two in each partition and one at
 the top's exit, so a word leaves ``ring_out`` 18 ``ring_clk`` cycles after
@@ -372,7 +373,8 @@ header. A command cut by a cycle with ``valid`` at 0 is ignored.
      - Word *w* holds bits 32\ *w*\ +31 to 32\ *w* of the 128-bit word
 
 A command with another length, or with a memory code of 8 + ``RULES``/128
-or more, is illegal. It passes on untaken and is ignored.
+or more, is illegal. It passes on untaken and is ignored. Its length field
+still frames it, so the word after its last data word is a header.
 
 Taking a command
 ~~~~~~~~~~~~~~~~
@@ -441,6 +443,10 @@ must run while either reset is low. Every register has a synchronous reset
 or none, so a reset acts on the clock edges after it has been synchronized.
 SRAM contents survive both resets.
 
+Times after a reset pin changes are counted in edges of the port's clock: an
+access "from the *n*\ th cycle after" a pin rises is one sampled at the
+*n*\ th rising edge of that clock after the pin rose, or later.
+
 .. list-table::
    :header-rows: 1
    :widths: 20 20 30 30
@@ -499,8 +505,15 @@ it (host rule 3). The held address and data are not reset, and a partition
 does not take a new command until its ``clk`` side has seen the old request
 end, which happens within the minimum reset length.
 
-Ring words sent from the 6th ``ring_clk`` cycle after ``ring_rst_n`` rises
-are carried and taken normally.
+Words on the ring when ``ring_rst_n`` falls (those sent up to 19 cycles
+before the fall) and words sent while it is low may be lost, so the host sends
+nothing while it is low. Ring words sent from the 6th ``ring_clk`` cycle after
+``ring_rst_n`` rises are carried and taken normally. The host then treats
+every command that had not come back whole as lost, and resends it together
+with the last taken command of each partition. A lost command may already
+have been written, so a lookup of its address can see the older word again
+for the short time between the resend of the last taken command and the
+resend of the lost one.
 
 Both resets together
 ~~~~~~~~~~~~~~~~~~~~
