@@ -209,3 +209,4 @@ ci: lint bench-check ci-flow field-equiv field-early top-early
 
 include scripts/checks.mk
 include tb/sim.mk
+include scripts/signoff.mk
