@@ -7,3 +7,6 @@ run,commit,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,note
 006,8d8412f,pcl_field,eco,44.2,0.0,14.8,0,0,1228,0.05 on M5 and M6 and pins moved: clean route and one ECO round
 007,8d8412f,pcl_field,signoff,50.5,0.0,12.2,0,0,1228,whole sign-off: net named like its inverter and four bare input ports
 008,8d8412f,pcl_field,signoff,101.3,0.0,12.4,0,0,1233,whole sign-off: 22 passed; ir 0.65/0.76% of 0.6; bench still unfinished
+104,5ef6bee,pcl_field,global route,,,,6,,,denser grid: M5 pairs at the SRAM pin edges and three M6 pairs above band 3 overflow at rule SRAM 1
+105,5ef6bee,pcl_field,eco,84.0,0.0,14.4,0,0,1223,new grid: M5 pairs 1.0 um inside the row ends and two M6 pairs above band 3; ir 0.231/0.205% of 0.6
+106,5ef6bee,pcl_field,signoff,90.1,0.0,13.8,0,0,1223,whole sign-off: 27 passed; ir 0.231/0.205% of 0.6

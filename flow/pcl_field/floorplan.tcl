@@ -60,6 +60,15 @@ puts [format "floorplan: %.2f x %.2f um, cells %.0f um2, macros %.0f um2, utiliz
 
 initialize_floorplan -die_area [list 0 0 $width $height] -core_area [list 0 0 $width $height] -site $site
 source $platform_dir/openRoad/make_tracks.tcl
+
+# The VSS rail of the top row would run under the north-edge pins, 0.19 um
+# apart, where no M5 strap of the grid can reach it. The row is left out.
+foreach row [$block getRows] {
+  if {[[$row getBBox] yMax] >= [dbu $height]} {
+    odb::dbRow_destroy $row
+  }
+}
+
 set_routing_layers -signal $min_layer-$max_layer -clock $min_layer-$max_layer
 
 # Trie chain

@@ -27,8 +27,20 @@ set reserved_bands 3
 set reserved_share [expr {1.0 / 3}]
 
 # Power grid
+set rail_width 0.018
 set rail_pitch 0.54
-set strap_pitch 5.4
+set m5_width 0.12
+set m5_spacing 0.072
+set m5_pitch 2.7
+set m5_row_inset 1.0
+set m5_die_inset 0.24
+set m6_width 0.288
+set m6_spacing 0.096
+set m6_pitch 5.4
+set m6_die_gap 0.369
+set m6_pin_gap 2.2
+set m6_band_gap 1.5
+set m6_north_pairs 2
 set macro_strap_pitch 2.7
 
 # Placement
