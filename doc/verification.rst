@@ -4,7 +4,8 @@ Verification plan
 Borage-PCL is verified at the ports of ``pcl_top`` by one self-checking
 testbench, ``pcl_tb``. The expected answers come from a reference model written
 from the interface specification, not from the RTL. The partitions are tested
-where they stand, through the top.
+where they stand, through the top, and the partition's own sign-off runs the
+same testbench with ``g_field[0].u_field`` named as the instance under test.
 
 The work is split three ways:
 
@@ -51,7 +52,7 @@ The case files are ``$readmemh`` text with a comment line on top. Each ends
 with a line of ``f`` digits. ``make cases`` writes them again and
 ``make cases-check`` fails when the committed files differ from what the model
 writes. The model reads ``RULES`` from ``rtl/pcl_config.vh``, so the cases must
-be written again whenever it changes. They take about 1.1 MB in all.
+be written again whenever it changes. They take about 1.3 MB in all.
 
 .. list-table::
    :header-rows: 1
@@ -64,7 +65,7 @@ be written again whenever it changes. They take about 1.1 MB in all.
        a line
    * - ``*_commands.mem``
      - Further commands of a run, by group (illegal commands, error
-       injections, edits, updates)
+       injections, edits, updates, rewrites)
    * - ``*_keys.mem``
      - Keys with their expected result in up to four table states
        (``hit``, ``error`` and rule)
@@ -72,13 +73,32 @@ be written again whenever it changes. They take about 1.1 MB in all.
      - A rule list (index, then length and value of each field) from which
        the bench draws random keys and finds their answers by brute force
 
-Four tables are used. The directed table nests a chain of prefixes in every
-field, with rule numbers ranked so that a result names the longest match,
-and places its blocks from address 250 so that they wrap. The two random
-tables have 40 rules each, and the workload table has 24 rules whose prefixes
-are all /28 to /32. The main table, which the error, write and reset runs
-share, has 38 rules and deep chains in every partition, so that every level
-has nodes and entry 0 of every memory is in use.
+Five tables are used.
+
+The directed table has three paths in every field. The first is a chain of
+prefixes along a random base at every length from 8 to 32 (and /3, /5, /7).
+The second runs along the same base with every bit below the top byte
+inverted, from /9 to /32, so both values of every nibble bit meet every
+relative length at every level. The third lies under the top byte with its
+top bit inverted and holds only a /29 and a /32, so walks along it reach the
+deepest levels without a match. Rule numbers are ranked so that a result names
+the longest match, and every other field of a rule is a /1 on its base's top
+bit. No field has a /0, so a field can miss. The blocks are placed from
+address 250 so that they wrap.
+
+The merge table writes 21 labels into every partition. Label 0 holds every
+rule, and label 1 + 4\ *k* + *v* holds the rules whose base-4 digit *k* is *v*
+(a rule number has five such digits). Label *t* sits at root entry
+37\ *t* + 11, result entry 101\ *t* + 200 and rule word 149\ *t* + 7 (all
+modulo 256), so that every address bit of each memory is 0 for some labels and
+1 for others. The bench builds the merge keys itself (see `Runs`_), and the
+generator checks every one of them against the model before it writes the
+table.
+
+The two random tables have 40 rules each, and the workload table has 24 rules
+whose prefixes are all /28 to /32. The main table, which the error, write and
+reset runs share, has 38 rules and deep chains in every partition, so that
+every level has nodes and entry 0 of every memory is in use.
 
 
 Testbench
@@ -91,6 +111,13 @@ bench free of races in both simulators and on netlists. Every stimulus comes
 from three seeded generators of the bench's own, so Verilator and the
 simulator see the same keys and words.
 
+Every run starts with both resets at their minimum length from time 0
+(``rst_n`` for 64 ns, ``ring_rst_n`` for 12 ns), and its first command goes
+out at the 12th ring edge after ``rst_n`` rises.
+
+Lookups
+~~~~~~~
+
 Every core cycle the bench checks that a result arrives exactly 23 cycles
 after its key, in order and with its tag, and that ``result_hit``,
 ``result_error``, ``result_rule`` and ``result_tag`` are 0 while
@@ -99,14 +126,78 @@ update is in flight. Once a key has seen the new state, a later key that sees
 the old one is an error. In cycles without a key, ``key_data`` and
 ``key_tag`` carry random values.
 
+Ring host
+~~~~~~~~~
+
 The ring host keeps the host rules of the specification. It has one command
-outstanding per partition, resends a refused command before anything later,
-and after a ring reset resends the last taken command of every partition.
-Every word that comes back is compared with the word sent 18 ring cycles
-earlier. A header must come back taken when the partition is known to be
-free (its last command went in with no key in flight and no reset since),
-refused when it is illegal, and either way otherwise. A run can also demand
-a refusal or a take for one command.
+outstanding per partition and resends a refused command before anything
+later. Every word that comes back is compared with the word sent 18 ring
+cycles earlier, and the host judges a command only when all of its words are
+back. A header must come back taken when the partition is known to be free
+(its last command went in with no key in flight and no core reset since, or a
+ring reset has freed it), refused when it is illegal or met ``ring_hold``, and
+either way otherwise. A run can also demand a refusal or a take for one
+command, and can pin a command to one ring edge, which the other commands then
+keep clear of.
+
+After a ring reset the host sends nothing until the 6th ring edge after the
+rise. At that edge every word still on its way counts as lost (a word that
+turns up later is an error), and the host resends every command that did not
+come back whole, each after the last taken command of its partition. Every
+partition must take its first command after that. When both resets are low
+together, the host waits for the later of that edge and the 12th ring edge
+after ``rst_n`` rises.
+
+Reset figures
+~~~~~~~~~~~~~
+
+Times after a reset pin rises are counted in edges of the port's clock, as the
+interface specification defines them. A key is sampled at the *n*\ th ``clk``
+edge after ``rst_n`` rose when *n* rising edges of ``clk`` have passed since
+the pin rose, that one included. The bench holds the following.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 32 28
+
+   * - Rule
+     - Figure
+     - Plusarg
+   * - A key sampled up to this long after ``rst_n`` falls gives its result
+     - 20 ns
+     - ``+core_keep_ns``
+   * - A key sampled from this ``clk`` edge after ``rst_n`` rises gives its
+       result
+     - 20th
+     - ``+core_result_cycle``
+   * - A key sampled from 56 ns after the fall until the rise gives none
+     - 56 ns
+     -
+   * - A command sent from this ring edge after ``rst_n`` rises is taken by a
+       free partition
+     - 12th
+     - ``+core_take_cycle``
+   * - A header that meets ``ring_hold`` in its partition is refused
+     - 12 ns after the fall to the rise
+     -
+   * - A ring word sent from this ring edge after ``ring_rst_n`` rises is
+       carried
+     - 6th
+     - ``+ring_carry_cycle``
+   * - A ring word sent this long before ``ring_rst_n`` falls may be lost
+     - 19 ring cycles
+     -
+
+Between the keep window and the 20th edge a key may give no result, and the
+lost keys of one reset must be consecutive. A header enters the input register
+of hop *h* on the ring (partitions 0, 1, 2, 3, 7, 6, 5, 4) 2\ *h* + 1 ring
+cycles after the ring entry samples it, and is judged there against
+``ring_hold`` as it stood one edge before. ``ring_hold`` rises between 8 and
+12 ns after ``rst_n`` falls (the plan's reset sequence) and is still up when
+the pin rises, so a header that meets it in that window must be refused.
+Between 8 and 12 ns, and after the rise until the 12th edge, either outcome
+is accepted. The plusargs move a figure, so that a run can show what else it
+finds while a figure is in question. Sign-off uses the defaults.
 
 A run passes when it prints ``BENCH PASS`` as its last line. Any mismatch
 prints ``BENCH FAIL`` with the time and the reason, and raises ``$error``. A
@@ -117,25 +208,32 @@ watchdog ends a run after 2 ms of simulated time. The plusargs
 Runs
 ----
 
-Each run loads its table through the ring first, with every command checked
-as taken, and then does the following.
+Each run loads its table through the ring first, with every command checked,
+and then does the following.
 
 .. list-table::
    :header-rows: 1
-   :widths: 20 58 22
+   :widths: 18 62 20
 
    * - Run
      - What it does
      - Findings
    * - ``directed``
-     - 676 keys on the directed table: /0, /1 to /7 by expansion, /8, /32,
-       every relative length at every level, walks that end at the root and
-       at each level, a field with no match, several fields that match, rule
-       numbers spread up to ``RULES`` - 1. Then seven illegal commands (bad
-       lengths, memory codes 8 + ``RULES``/128 and 15), each followed at once
-       by a legal one. The illegal ones must come
-       back untaken and change nothing, and the keys run again back to back.
-     - R2
+     - 1,594 keys on the directed table, with 30% idle cycles and then back to
+       back: every length from /3 to /32 on both chains, so every relative
+       length at every level with both values of each nibble bit, walks that
+       end at the root and at each level, the deep path with its /29 and /32
+       and walks along it that end without a match at every level, a field
+       with no match, several fields that match. Between the two passes,
+       seven illegal commands (bad lengths, memory codes 8 + ``RULES``/128
+       and 15), each followed at once by a legal one. The illegal ones must
+       come back untaken and change nothing. Last, the merge table and 6,912
+       keys back to back: each rule as the only match (five partitions fix
+       its five digits), and each rule as a near miss behind each partition
+       in turn (five others fix the digits and that one holds the next value
+       of one digit), so a bit of any rule that sticks or inverts anywhere
+       between a partition's SRAMs and ``result_rule`` changes a result.
+     - R2, R5
    * - ``random`` (seeds 1 and 2)
      - 2,000 random keys on a random table, most of them built from a rule's
        prefixes, with 25% idle cycles and then back to back.
@@ -148,11 +246,15 @@ as taken, and then does the following.
        is the power workload.
      - R2
    * - ``errors``
-     - 21 injections through the mask words of node commands, at every level
-       and at payload, reserved and check bits: single-bit errors must leave
-       every result unchanged, and double-bit errors give ``result_error``
-       with hit and rule 0 for exactly the keys whose walk reads the node.
-       Each node is then written clean and checked again.
+     - A double-bit error at every level of every partition and 16 single-bit
+       errors, at payload, reserved and check bits, each injected through the
+       mask words of a node command and then written clean again. Single-bit
+       errors must leave every result unchanged, and double-bit errors give
+       ``result_error`` with hit and rule 0 for exactly the keys whose walk
+       reads the node. Every other command is held by back-to-back keys for
+       0 to 3 ring cycles and then written in a single idle cycle, so every
+       key before that cycle sees the old word and every key after it the new
+       one. The others go in under keys with 25% idle cycles.
      - None
    * - ``writes``
      - Writes in the bubbles of random traffic (rewrites of loaded words and
@@ -160,45 +262,67 @@ as taken, and then does the following.
        by back-to-back keys: every key before the first idle cycle sees the
        old word and every key after it the new one. A second command to the
        same partition is refused, held back, resent after that idle cycle and
-       lands at the next one. Last, a child-then-parent update under traffic
-       in which each key gives the old or the new result and then the new one.
+       lands at the next one. A child-then-parent update under traffic in
+       which each key gives the old or the new result and then the new one.
+       Last, in every partition, a rule word rewritten with its own value
+       right after another word of the same SRAM, under a key that reads it
+       in every other cycle. A word written before all of its data words
+       came in would lose the key's rule.
      - R1
    * - ``core_reset``
-     - ``rst_n`` alone, 8 ns low, under back-to-back keys, four times at
+     - ``rst_n`` alone for 64 ns under back-to-back keys, four times at
        different phases. Ring words are sent in every ring cycle from before
-       the fall until the 12th ring cycle after the rise, when one more
-       command goes to another partition and must be taken. Every command
-       comes back refused (and is resent) or taken, and every taken one must
-       be seen written by lookups. Then a 150 ns reset, with a command in the
-       12th ring cycle after the rise.
-     - R3, case C
+       the fall, and one more command to a partition that holds nothing goes
+       out at exactly the 12th ring edge after the rise and must be taken.
+       Every command comes back refused (and is resent) or taken, headers
+       that meet ``ring_hold`` must be refused, and every taken command must
+       be seen written by lookups. The key at the 20th ``clk`` edge after the
+       rise must give its result. Then a 150 ns reset, again with a command
+       at the 12th ring edge.
+     - R3, D3
    * - ``ring_reset``
-     - ``ring_rst_n`` alone, 12 ns low, starting in each of 36 ring cycles
+     - ``ring_rst_n`` alone for 12 ns, starting in each of 36 ring cycles
        after the header of a node rewrite, under back-to-back keys with one
        idle cycle 24 ring cycles after the header. This covers the command on
        the ring, held in the partition, waiting in the core, written and
-       acknowledged. Keys check entry 0 of every memory of every partition,
-       the target address in every memory of the target partition, and the
-       target node itself, whose old, new, cleared and half-written forms all
-       give different results. The host then resends, and the new word must
-       be in place.
-     - R4, case A
+       acknowledged. The host resends from the 6th ring edge after the rise,
+       and that first command must be taken. Keys check entry 0 of every
+       memory of every partition, the target address in every memory of the
+       target partition, and the target node itself, whose old, new, cleared
+       and half-written forms all give different results. Old and new may
+       alternate while the resend of the last taken command puts the older
+       word back, and the new word must be in place afterwards.
+     - R4, D1
    * - ``held_core_reset``
      - A command is taken while back-to-back keys keep its write waiting,
-       then ``rst_n`` is pulsed for 8 ns at three different points. The host
-       doesn't resend, and lookups must see the write afterwards.
-     - case B
+       then ``rst_n`` is pulsed for 64 ns at three different points. Then,
+       with no key in the way, ``rst_n`` falls in each ring cycle from four
+       before a header reaches its partition to one after, so either
+       ``ring_hold`` must refuse it or the core enters reset while its write
+       handshake is ending. Last, a taken write is held by back-to-back keys
+       until a single idle cycle 16 to 40 ns after the fall, so the core
+       enters reset with the write still waiting, just done and acknowledged,
+       or at the end of its handshake, while the partition's check key reads
+       the word in every cycle and may never go back to the old word. The host doesn't
+       resend a taken command, and lookups must see every write afterwards.
+     - D2
    * - ``both_resets``
-     - ``rst_n`` for 8 ns and ``ring_rst_n`` for 12 ns together, three times
-       with different offsets, with a command to every partition in flight
-       and keys back to back. The host resends after both have ended, and
-       lookups check every partition.
+     - ``rst_n`` for 64 ns and ``ring_rst_n`` for 12 ns together, with the
+       ring reset at the start, twice within and at the end of the core
+       reset, with a command to every partition in flight and keys back to
+       back. The host resends at the 12th ring edge after ``rst_n`` rises,
+       every partition must take its first command, and lookups check every
+       partition.
      - R3, R4
    * - ``random_start``
      - Every input, the resets included, takes random values for 24 ns, then
-       both resets are held and the run loads the main table and checks 800
-       keys. It must pass under the simulator's random two-state start and
-       Verilator's ``+verilator+rand+reset+2``.
+       both resets are held for their minimum length. Keys from the rise of
+       ``rst_n`` must give a result and their tag from the 20th ``clk`` edge
+       (the tables hold whatever they started with, so hit and rule are not
+       checked), the first command goes out at the 12th ring edge and must be
+       taken, and the run loads the main table and checks 800 keys. It must
+       pass under the simulator's random two-state start and Verilator's
+       ``+verilator+rand+reset+2``.
      - R6
 
 The other findings are covered elsewhere: R5 by elaboration and lint at 384 to
@@ -224,30 +348,172 @@ that entry.
 
 Case B (D2), a core reset while a captured write waits in the scheduler. The
 host saw the command taken and has no rule to resend after a core reset, so
-the write must still happen after release. ``held_core_reset`` covers it.
+the write must still happen after release. ``held_core_reset`` covers it, and
+sweeps the reset over the rest of the transfer as well.
 
 Case C (D3), a core reset while ring commands arrive. No partition may take a
 command and receive its data while the logic behind it is in reset.
-``core_reset`` sends words in every ring cycle of the window, and every
-command that comes back taken must show up in the tables.
+``core_reset`` sends words in every ring cycle of the window, every header
+that meets ``ring_hold`` must come back refused, and every command that comes
+back taken must show up in the tables.
 
 
-Reading of the reset figures
-----------------------------
+Results
+-------
 
-The bench counts cycles after a reset edge from the first clock edge after
-it. A key is "from the 24th ``clk`` cycle after ``rst_n`` rises" when it is
-sampled at the 25th rising edge or later, and a ring word is "from the 12th
-ring cycle" when it is sampled at the 13th. A key may be lost when it is
-sampled after ``rst_n`` falls and either within 48 ns of the fall (one core
-period of margin) or before that 25th edge. The lost keys of one reset must
-be consecutive. Ring words may be lost when they were sent from 19 cycles
-before ``ring_rst_n`` falls until the 6th ring cycle after it rises, and the
-host sends nothing in that time.
+The figures below are from the RTL of commit 8a369ff. Both simulators run
+every run with the same stimulus and print the same counts. The Verilator
+times are the sign-off's own, from
+``signoff run signoff/pcl_top.toml --only design,bench,coverage,mutants``, and
+the simulator's are from ``make sim-poppy``, one run at a time on four
+threads. Every run passes in both.
 
-These figures are plusargs (``+core_loss_ns``, ``+core_result_cycle`` and
-``+core_take_cycle``, default 48, 24 and 12), so that a run can show what
-else it finds while a figure is in question. Sign-off uses the defaults.
+.. list-table::
+   :header-rows: 1
+   :widths: 26 14 14 46
+
+   * - Run
+     - Verilator (s)
+     - Simulator (s)
+     - Keys, results and commands
+   * - ``directed``
+     - 2.7
+     - 2.4
+     - 10,100 keys, all with their result, 7 illegal commands refused
+   * - ``random`` seed 1
+     - 1.5
+     - 2.1
+     - 2,000 keys
+   * - ``random`` seed 2
+     - 1.5
+     - 2.2
+     - 2,000 keys
+   * - ``workload``
+     - 0.9
+     - 1.6
+     - 2,400 keys, 1,060.4 results per microsecond, latency 23 cycles
+   * - ``errors``
+     - 2.2
+     - 1.5
+     - 17,434 keys, 128 injections and rewrites
+   * - ``writes``
+     - 1.2
+     - 1.9
+     - 4,113 keys, one refusal as planned
+   * - ``core_reset``
+     - 1.6
+     - 1.3
+     - 1,697 keys, 352 lost to resets, 12 commands refused by ``ring_hold``
+   * - ``ring_reset``
+     - 2.0
+     - 1.6
+     - 16,303 keys, 17 commands lost to resets and resent
+   * - ``held_core_reset``
+     - 1.8
+     - 1.3
+     - 6,394 keys, 1,020 lost to resets
+   * - ``both_resets``
+     - 1.1
+     - 1.1
+     - 2,240 keys, 208 lost to resets, 14 commands lost and resent
+   * - ``random_start``
+     - 1.5
+     - 1.2 to 2.1
+     - 860 keys, 13 lost before the 20th edge, three random starts in each simulator
+
+The eleven sign-off runs take 18.1 s together in Verilator. Sign-off's
+coverage and mutant checks gave:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 18 18 18 18
+
+   * - Configuration
+     - Lines
+     - Branches
+     - Mutants, all
+     - Mutants, control
+   * - ``pcl_top``
+     - 202 of 202
+     - 80 of 80
+     - 30 of 30
+     - 20 of 20
+   * - ``pcl_field``
+     - 139 of 139
+     - 62 of 62
+     - 29 of 30
+     - 18 of 20
+
+No coverage exclusion is needed. At the first draw against the top, before
+the tests were widened, eight mutants survived (25 of 30 and 17 of 20), and a
+ninth survived once the tables had been written again. Each is now caught.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 44 30 26
+
+   * - Mutant
+     - Why it survived
+     - Caught now by
+   * - ``command_masked`` of partition 4 inverted, so it toggles while the
+       command is held
+     - Every injection was written as soon as it arrived
+     - ``errors``, writes held for 0 to 3 ring cycles
+   * - Bit 227 of column 0 inverted
+     - No key had rule 227 as its answer
+     - ``directed``, every rule through the merge
+   * - Relative-length-2 index off by one at level 5 of partition 7
+     - The chain had no /26
+     - ``directed``, every length on both chains
+   * - Level-1 error flag of partition 7 stuck at 0
+     - No double-bit error at that level there
+     - ``errors``, a double-bit error at every level of every partition
+   * - Write scheduler of partition 1 writing without a request
+     - No key read a word while its command came in
+     - ``writes``, a rewrite under a key that reads it
+   * - Relative-length-1 index bit stuck at level 5 of partition 7
+     - The base had that nibble bit at 0
+     - ``directed``, the second chain
+   * - ``found`` stuck at 1 at level 5 of partitions 1 and 6
+     - Every field had a /0, so every walk had found a prefix
+     - ``directed``, the deep path with no /0
+   * - Label bit 7 of rule SRAM 0 in partition 3 stuck at 0
+     - The new tables used labels below 128 there
+     - ``directed``, merge labels spread over every address bit
+
+Three mutants of the partition's own sign-off survive, and no test at the
+top's ports can catch them:
+
+* ``field_valid_q`` and the level-2 ``out_valid`` taking 1 instead of 0 in
+  reset. The extra valid bit runs down the partition one cycle after the
+  partition leaves reset, in a cycle in which the top carries no key, so its
+  vector is dropped by the result register. The partition's own
+  ``match_vector`` is then not 0 without a key, which only a bench at the
+  partition's ports could see.
+* The write scheduler writing while the core is in reset. The held command is
+  written during the reset as well as after it, the word is the same, and no
+  key can give a result while the core is in reset.
+
+
+Not checked
+-----------
+
+* Resets shorter than the minimum (the plan's two-cycle pulse from a known
+  state) and ring resets longer than 12 ns. Every run holds each reset for
+  exactly its minimum, apart from one 150 ns core reset.
+* A start with ``ring_hold`` up and ``rst_n`` high, which the plan says runs
+  one extra core reset sequence. The random start draws it only by chance.
+* Clock periods other than 0.943 ns and 4.0 ns, and the ``shift`` mode apart
+  from the random values at the random start.
+* Metastability. The RTL runs without delays, so every synchronizer settles in
+  its first cycle. The crossings are a sign-off check of their own.
+* The outcome of a command whose header meets ``ring_hold`` between 8 and
+  12 ns after ``rst_n`` falls, or that is sent after the rise and before the
+  12th ring edge, and of a key sampled between 20 ns after the fall and the
+  20th edge after the rise. Either is accepted.
+* The partition's ports, which the bench sees only through the top.
+* Netlists. Gate-level runs belong to the full sign-off, which was not run
+  here.
 
 
 Running

@@ -8,8 +8,9 @@ import random
 
 from pcl_model import (
     LEVELS, MEM_RESULT, MEM_ROOT, MEM_RULE, PARTITIONS, ROOT_DIR, RULE_SRAMS, RULES,
-    Classifier, Command, command_legal, RuleSet, classify, internal_bit, key_fields,
-    key_from_rule, lookup_field, prefix_matches, node_command, random_ruleset, secded_decode, secded_encode,
+    Classifier, Command, PartitionImage, RuleSet, classify, command_legal, internal_bit, key_fields,
+    key_from_rule, lookup_field, node_command, prefix_matches, random_ruleset, result_command,
+    root_command, root_entry, rule_commands, secded_decode, secded_encode,
 )
 
 CASES_DIR = os.path.join(ROOT_DIR, "tests", "cases")
@@ -126,52 +127,60 @@ def base_keys(rng, ruleset, count):
 # Directed table
 
 def directed_ruleset(rng):
-    """Nested chains of prefixes, one per field, ranked so that the result names the longest match.
+    """Two nested chains of prefixes in every field, ranked so that the result names the longest match.
 
-    Rule RULES / 8 * i + (32 - length) has field i at the chain prefix of that
-    length and /0 elsewhere, so a key that is neutral in the other fields hits
-    the rule of its longest match in field i. Field 7 has no /0: a key with
-    its top bit off the chain base matches nothing there.
+    The first chain runs along a random base at every length from 8 to 32 (and
+    /3, /5, /7), the second along the base with every bit below the top byte
+    inverted from /9 on, so that both values of every nibble bit meet every
+    relative length at every level. Rule RULES / 8 * i + 2 * (32 - length) +
+    chain has field i at that prefix. A third path, under the top byte with
+    its top bit inverted, holds only a /29 and a /32, so walks along it reach
+    the deepest levels without a match. Every other field of a rule is a /1 on
+    its own base's top bit, so no field has a /0, and a key that is neutral
+    in the other fields hits the rule of its longest match in field i.
     """
-    chain = [3, 7, 8, 9, 11, 12, 14, 16, 17, 19, 20, 22, 24, 25, 27, 28, 29, 30, 31, 32]
+    lengths = [3, 5, 7] + list(range(8, 33))
     stride = RULES // PARTITIONS
     bases = [rng.getrandbits(32) for _ in range(PARTITIONS)]
-    neutral7 = (bases[7] & 0x80000000, 1)
+    seconds = [base ^ 0x00FFFFFF for base in bases]
+    deep = [(base ^ 0x80000000) & 0xFF000000 | rng.getrandbits(24) for base in bases]
+    neutral = [(base & 0x80000000, 1) for base in bases]
     ruleset = RuleSet()
 
     def fields_with(i, prefix):
-        fields = [(0, 0)] * PARTITIONS
-        fields[7] = neutral7
+        fields = list(neutral)
         fields[i] = prefix
         return fields
 
+    def rank(length, chain):
+        return 2 * (32 - length) + chain
+
     for i in range(PARTITIONS):
-        for length in chain:
-            ruleset.add(stride * i + 32 - length, fields_with(i, (bases[i], length)))
+        for length in lengths:
+            ruleset.add(stride * i + rank(length, 0), fields_with(i, (bases[i], length)))
+            if length >= 9:
+                ruleset.add(stride * i + rank(length, 1), fields_with(i, (seconds[i], length)))
         siblings = [(bases[i] ^ 0x1, 32), (bases[i] ^ 0xF, 32), (bases[i] ^ 0x10, 32), (bases[i] ^ 0x8, 29),
                     (bases[i] ^ 0x100000, 16), (bases[i] ^ 0x40000000, 2)]
         for m, prefix in enumerate(siblings):
-            ruleset.add(stride * i + 40 + m, fields_with(i, prefix))
-    ruleset.add(RULES - 2, fields_with(0, (0, 0)))
-    other = ((~bases[7] & 0xFF000000), 8)
-    fields = [(0, 0)] * PARTITIONS
-    fields[7] = other
-    ruleset.add(RULES - 1, fields)
-    return ruleset, bases, chain
+            ruleset.add(stride * i + 60 + m, fields_with(i, prefix))
+        ruleset.add(stride * i + 66, fields_with(i, (deep[i], 32)))
+        ruleset.add(stride * i + 67, fields_with(i, (deep[i], 29)))
+    ruleset.add(RULES - 2, fields_with(0, ((bases[0] ^ 0xC0000000) & 0xFF000000, 8)))
+    ruleset.add(RULES - 1, fields_with(7, (~bases[7] & 0xFF000000, 8)))
+    return ruleset, bases, seconds, deep
 
 
 def directed_cases(rng):
-    ruleset, bases, chain = directed_ruleset(rng)
+    ruleset, bases, seconds, deep = directed_ruleset(rng)
     classifier = Classifier(ruleset, start=250, spare_bits=lambda node: (node.path * 37 + node.level) & 0x7F)
 
     field_prefixes = [ruleset.field_prefixes(i) for i in range(PARTITIONS)]
 
     def neutral(i):
-        """A value in field i that matches only the prefixes that cover everything."""
+        """A value in field i that matches only its /1."""
         while True:
-            value = rng.getrandbits(32)
-            if i == 7:
-                value = value & 0x7FFFFFFF | bases[7] & 0x80000000
+            value = rng.getrandbits(32) & 0x7FFFFFFF | bases[i] & 0x80000000
             if not any(length >= 2 and prefix_matches((v, length), value) for v, length in field_prefixes[i]):
                 return value
 
@@ -183,29 +192,35 @@ def directed_cases(rng):
 
     keys = []
     for i in range(PARTITIONS):
-        base = bases[i]
-        for length in chain:
-            # Longest match exactly this length, at both ends of its range
-            if length < 32:
-                flipped = base ^ 1 << (31 - length)
-                low = (1 << (31 - length)) - 1
-                for value in (flipped & ~low, flipped | low, flipped & ~low | rng.getrandbits(32) & low):
-                    keys.append(key_with({i: value}))
-            else:
-                keys.append(key_with({i: base}))
-        for level in range(1, LEVELS + 1):
-            # Walk ends at this level: the nibble of the level points at no child
-            shift = 24 - 4 * level
-            for flip in (0x8, 0x3):
-                keys.append(key_with({i: base ^ flip << shift}))
-        keys.append(key_with({i: base ^ 0x01000000}))
+        for base, first in ((bases[i], 3), (seconds[i], 9)):
+            for length in [n for n in [3, 5, 7] + list(range(8, 33)) if n >= first]:
+                # Longest match exactly this length, at both ends of its range
+                if length < 32:
+                    flipped = base ^ 1 << (31 - length)
+                    low = (1 << (31 - length)) - 1
+                    for value in (flipped & ~low, flipped | low, flipped & ~low | rng.getrandbits(32) & low):
+                        keys.append(key_with({i: value}))
+                else:
+                    keys.append(key_with({i: base}))
+            for level in range(1, LEVELS + 1):
+                # Walk ends at this level: the nibble of the level points at no child
+                shift = 24 - 4 * level
+                for flip in (0x8, 0x3):
+                    keys.append(key_with({i: base ^ flip << shift}))
+        keys.append(key_with({i: bases[i] ^ 0x01000000}))
         for sibling in (0x1, 0xF, 0x10, 0x8, 0x9, 0x100000, 0x40000000):
-            keys.append(key_with({i: base ^ sibling}))
-    # Lowest rule among several matching fields, and the field without a match
+            keys.append(key_with({i: bases[i] ^ sibling}))
+        # The deep path: its two prefixes, then walks that end without a match at every level
+        keys.append(key_with({i: deep[i]}))
+        keys.append(key_with({i: deep[i] ^ 0x1}))
+        for level in range(1, LEVELS + 1):
+            keys.append(key_with({i: deep[i] ^ 0x8 << (24 - 4 * level)}))
+    # Lowest rule among several matching fields, and fields without a match
     for _ in range(24):
         fields = rng.sample(range(PARTITIONS), rng.randint(2, 4))
         keys.append(key_with({i: bases[i] ^ rng.getrandbits(32) & ((1 << rng.randint(0, 31)) - 1) for i in fields}))
     for _ in range(6):
+        keys.append(key_with({0: (bases[0] ^ 0xC0000000) & 0xFF000000 | rng.getrandbits(24)}))
         keys.append(key_with({7: ~bases[7] & 0xFF000000 | rng.getrandbits(24)}))
         keys.append(key_with({7: (~bases[7] & 0x80000000) | (bases[7] ^ 0x01000000) & 0x7FFFFFFF}))
     for _ in range(16):
@@ -243,6 +258,72 @@ def directed_cases(rng):
     return classifier, [e[1] for e in entries]
 
 
+# Merge table
+
+MERGE_LABELS = 21
+
+
+def merge_addresses(label):
+    """Root entry, result entry and rule word of a merge label, spread so that every
+    address bit of each memory is 0 for some labels and 1 for others."""
+    return (label * 37 + 11) & 0xFF, (label * 101 + 200) & 0xFF, (label * 149 + 7) & 0xFF
+
+
+def merge_vector(label):
+    """Label 0 is every rule. Label 1 + 4k + v holds the rules whose base-4 digit k is v."""
+    if label == 0:
+        return (1 << RULES) - 1
+    digit, value = divmod(label - 1, 4)
+    return sum(1 << r for r in range(RULES) if r >> 2 * digit & 3 == value)
+
+
+def merge_labels(rule, case):
+    """Merge labels of the eight fields of a key, as the bench builds them.
+
+    Case 0 fixes the five digits of the rule in five partitions, so the only
+    matching rule is this one. Case 1 + z fixes them in five partitions other
+    than z and gives z the next value of one digit, so nothing matches, and a
+    stuck or inverted bit of this rule anywhere behind z shows up as a hit.
+    """
+    digits = [rule >> 2 * k & 3 for k in range(5)]
+    labels = [0] * PARTITIONS
+    first = rule % PARTITIONS if case == 0 else case
+    for k in range(5):
+        labels[(first + k) % PARTITIONS] = 1 + 4 * k + digits[k]
+    if case > 0:
+        k = rule % 5
+        labels[case - 1] = 1 + 4 * k + (digits[k] + 1) % 4
+    return labels
+
+
+def merge_cases():
+    """Every rule as the only match, and as a near miss behind each partition."""
+    images = [PartitionImage() for _ in range(PARTITIONS)]
+    entries = []
+    for memory in range(3):
+        values = [merge_addresses(label)[memory] for label in range(MERGE_LABELS)]
+        assert len(set(values)) == MERGE_LABELS
+        assert all(0 < sum(v >> bit & 1 for v in values) < MERGE_LABELS for bit in range(8))
+    for partition in range(PARTITIONS):
+        commands = []
+        for label in range(MERGE_LABELS):
+            top, result, word = merge_addresses(label)
+            commands += rule_commands(partition, word, merge_vector(label))
+            commands.append(result_command(partition, result, word))
+            commands.append(root_command(partition, top, root_entry(result=result, has_result=True)))
+        for command in commands:
+            images[partition].write(command)
+            entries.append((0, command))
+    for rule in range(RULES):
+        for case in range(PARTITIONS + 1):
+            key = 0
+            for i, label in enumerate(merge_labels(rule, case)):
+                top = merge_addresses(label)[0]
+                key |= (top << 24 | rule * 2654435761 + case & 0xFFFFFF) << 32 * i
+            assert classify(images, key) == ((1, 0, rule) if case == 0 else (0, 0, 0))
+    write_commands("merge_load.mem", entries)
+
+
 # Main table of the error, update and reset runs
 
 P_UPDATE = 5
@@ -273,32 +354,31 @@ def main_table(rng):
 
 
 def error_cases(rng, classifier):
-    """Single-bit and double-bit node errors at every level."""
+    """A double-bit error at every level of every partition, and single-bit errors."""
+    pairs = [(20, 33), (0, 63), (58, 62), (15, 39), (7, 8), (39, 60), (30, 31), (46, 57),
+             (47, 56), (1, 2), (50, 61), (5, 40), (14, 52), (23, 59), (36, 44), (11, 57)]
+    singles = [3, 60, 31, 57, 46, 63, 56, 59, 14, 61, 47, 62, 0, 58, 25, 50]
+    plan = []
+    for partition in range(PARTITIONS):
+        for level in range(1, LEVELS + 1):
+            plan.append((partition, level, pairs[(6 * partition + level) % len(pairs)]))
+        for j in range(2):
+            plan.append((partition, (partition + 3 * j) % LEVELS + 1, (singles[(2 * partition + j) % len(singles)],)))
     commands, entries = [], []
     pool = base_keys(rng, classifier.ruleset, 64)
-    group = 0
-    masks = [
-        [3], [60], [20, 33],
-        [31], [57], [0, 63],
-        [46], [63], [58, 62],
-        [56], [59], [15, 39],
-        [14], [61], [7, 8],
-        [47], [62], [39, 60],
-        [0], [58], [30, 31],
-    ]
-    for number, bits in enumerate(masks):
-        level = number // 3 % LEVELS + 1
-        partition = (number * 3) % PARTITIONS
+    for group, (partition, level, bits) in enumerate(plan, start=1):
         layout = classifier.layouts[partition]
         choices = sorted(a for (k, _), a in layout.node_address.items() if k == level)
-        address = choices[number % len(choices)]
-        target = (level, address)
-        values = values_reading(rng, classifier.images, classifier, partition, target, 6)
-        assert values, f"no key reaches level {level} node {address} of partition {partition}"
+        for offset in range(len(choices)):
+            address = choices[(group + offset) % len(choices)]
+            target = (level, address)
+            values = values_reading(rng, classifier.images, classifier, partition, target, 6)
+            if values:
+                break
+        assert values, f"no key reaches a level {level} node of partition {partition}"
         mask = sum(1 << b for b in bits)
         stored = classifier.images[partition].memories[level][address]
         payload, _ = secded_decode(stored)
-        group += 1
         commands.append((group, node_command(partition, level, address, payload, mask=mask)))
         commands.append((group, node_command(partition, level, address, payload)))
         injected = [image.copy() for image in classifier.images]
@@ -592,6 +672,35 @@ def writes_cases(rng, classifier):
     for group, keys in ((1, traffic), (2, held_keys), (3, update_keys)):
         for key in keys:
             entries.append((group, key, [classify(s, key) for s in states]))
+
+    # In every partition, a rewrite of the rule word that a hit key reads, with its own
+    # value, right after a rewrite of another word of that rule SRAM that lacks the
+    # key's rule. Written before its data words have all come in, the word would lose
+    # the rule, so the key must give the same result throughout.
+    hits = [k for k in pool if classify(s3, k)[0]]
+    for partition in range(PARTITIONS):
+        found = None
+        for key in sorted(hits, key=lambda k: -(classify(s3, k)[2] % 128)):
+            traces = [[] for _ in range(PARTITIONS)]
+            rule = classify(s3, key, traces)[2]
+            memory = MEM_RULE + rule // 128
+            label = next(a for m, a in traces[partition] if m == MEM_RULE)
+            words = s3[partition].memories[memory]
+            for other, stale in enumerate(words):
+                if stale is not None and other != label and not stale >> rule % 128 & 1:
+                    found = key, memory, label, other
+                    break
+            if found:
+                break
+        if not found:
+            raise SystemExit(f"writes: no rule word to rewrite in partition {partition}")
+        key, memory, label, other = found
+        group = 6 + partition
+        for address in (other, label):
+            value = s3[partition].memories[memory][address]
+            commands.append((group, Command(partition, memory, address, [value >> 32 * w & 0xFFFFFFFF for w in range(4)])))
+        entries.append((group, key, [classify(s3, key)]))
+
     write_commands("writes_commands.mem", commands)
     write_keys("writes_keys.mem", entries)
 
@@ -620,6 +729,7 @@ def main():
 
     classifier, keys = directed_cases(rng)
     report("directed", classifier, keys)
+    merge_cases()
 
     for variant in range(2):
         ruleset = random_ruleset(rng, 40)

@@ -11,11 +11,22 @@ module pcl_tb;
   localparam int RING_LATENCY = 18;
   localparam real RING_PERIOD = 4.0;
   localparam real RING_PHASE = 1.37;
-  localparam int CORE_RESET_NS = 8;
-  localparam int RING_RESET_NS = 12;
+
+  // Minimum reset lengths: 16 and 3 ring cycles
+  localparam real CORE_RESET_NS = 64.0;
+  localparam real RING_RESET_NS = 12.0;
+
+  // ring_hold rises between 8 and 12 ns after rst_n falls, and the core is in reset by 56 ns
+  localparam real HOLD_EARLIEST_NS = 8.0;
+  localparam real HOLD_SURE_NS = 12.0;
+  localparam real CORE_ENTRY_NS = 56.0;
+
+  // Ring words sent up to this many cycles before ring_rst_n falls may be lost
+  localparam int RING_LOSS_CYCLES = 19;
+  localparam int NEVER = 1 << 30;
 
   localparam int MAX_COMMANDS = 8192;
-  localparam int MAX_KEYS = 2048;
+  localparam int MAX_KEYS = 4096;
   localparam int MAX_RULES = 256;
   localparam int QUEUE = 2048;
   localparam int SLOTS = 64;
@@ -32,6 +43,16 @@ module pcl_tb;
   localparam int MODE_FILE = 1;
   localparam int MODE_RULES = 2;
   localparam int MODE_DEEP = 3;
+  localparam int MODE_ANY = 4;
+  localparam int MODE_MERGE = 5;
+
+  // Labels of the merge table: 0 holds every rule, 1 + 4k + v the rules whose base-4
+  // digit k is v. Label t sits at root entry 37t + 11 (mod 256), which spreads the
+  // labels over every address bit.
+  localparam int MERGE_CASES = 9;
+
+  // Expected result of a key whose table is unknown: valid and tag alone are checked
+  localparam logic [15:0] ANY_RESULT = 16'hffff;
 
   // Clocks
   real period_ns;
@@ -283,6 +304,8 @@ module pcl_tb;
   int transition;
   int transitions;
   int edit_state [8];
+  bit edit_moving [8];
+  int edit_transition [8];
   bit flipped [1024];
   logic [15:0] tag_next;
   realtime last_key_time;
@@ -308,21 +331,28 @@ module pcl_tb;
   int first_result_cycle;
   int first_key_cycle;
 
-  // Reset figures of the interface: keys may be lost within loss_ns of rst_n falling,
-  // and from the result_cycle-th core cycle and the take_cycle-th ring cycle after it
-  // rises, keys give results and commands are taken. Plusargs can move them to see
-  // what else a run finds while the figures are in question.
-  real loss_ns;
+  // Reset figures, counted in edges of the port's clock after the pin rises. Keys
+  // sampled up to keep_ns after rst_n falls and from the result_cycle-th clk edge after
+  // it rises give results, commands sent from the take_cycle-th ring edge after it rises
+  // are taken, and ring words sent from the carry_cycle-th ring edge after ring_rst_n
+  // rises are carried. Plusargs can move them to see what else a run finds while a
+  // figure is in question.
+  real keep_ns;
   int result_cycle;
   int take_cycle;
+  int carry_cycle;
 
   realtime core_fall_time;
+  realtime core_rise_time;
   int core_rise_edge;
+  int core_take_edge;
   bit core_reset_seen;
   bit core_rise_seen;
   int loss_phase;
 
   function automatic bit result_matches(logic [15:0] expected);
+    if (expected === ANY_RESULT)
+      return 1'b1;
     return result_hit === expected[12] && result_error === expected[13] &&
            result_rule === RULE_BITS'(expected[11:0]);
   endfunction
@@ -331,16 +361,20 @@ module pcl_tb;
     return $sformatf("hit %0d error %0d rule %0d", expected[12], expected[13], expected[11:0]);
   endfunction
 
+  // A key sampled after the keep window and before the result_cycle-th edge after the rise
   function automatic bit may_be_lost(int slot);
-    realtime edge_time;
-    if (!core_reset_seen)
-      return 1'b0;
-    edge_time = slot_time[slot];
-    if (edge_time < core_fall_time)
+    if (!core_reset_seen || slot_time[slot] <= core_fall_time + keep_ns)
       return 1'b0;
     if (!core_rise_seen)
       return 1'b1;
-    return slot_edge[slot] <= core_rise_edge + result_cycle || edge_time <= core_fall_time + loss_ns + period_ns;
+    return slot_edge[slot] - core_rise_edge < result_cycle;
+  endfunction
+
+  // A key sampled while the core is surely in reset
+  function automatic bit must_be_lost(int slot);
+    if (!core_reset_seen || slot_time[slot] < core_fall_time + CORE_ENTRY_NS)
+      return 1'b0;
+    return !core_rise_seen || slot_edge[slot] <= core_rise_edge;
   endfunction
 
   task automatic check_result();
@@ -358,6 +392,9 @@ module pcl_tb;
           first_result_cycle = clk_cycle;
         if (!slot_valid[slot])
           fail($sformatf("result (tag %h) without a key %0d cycles earlier", result_tag, LATENCY));
+        else if (must_be_lost(slot))
+          fail($sformatf("key %0d (tag %h) gave a result, sampled %0.1f ns after rst_n fell, while the core was in reset",
+                         slot_key[slot], slot_tag[slot], slot_time[slot] - core_fall_time));
         else begin
           if (result_tag !== slot_tag[slot])
             fail($sformatf("key %0d: tag %h, expected %h", slot_key[slot], result_tag, slot_tag[slot]));
@@ -386,7 +423,7 @@ module pcl_tb;
         if (slot_valid[slot]) begin
           if (!may_be_lost(slot))
             fail($sformatf("key %0d (tag %h) gave no result%s", slot_key[slot], slot_tag[slot],
-                           core_reset_seen ? $sformatf(", sampled %0.1f ns after rst_n fell and %0d cycles after it rose",
+                           core_reset_seen ? $sformatf(", sampled %0.1f ns after rst_n fell and at edge %0d after it rose",
                                                        slot_time[slot] - core_fall_time,
                                                        slot_edge[slot] - core_rise_edge) : ""));
           else begin
@@ -434,12 +471,41 @@ module pcl_tb;
       send_key(slot);
   endtask
 
+  // Case 0 fixes the five digits of the rule in five partitions, so that it is the only
+  // match. Case 1 + z fixes them in five partitions other than z and gives z the next
+  // value of one digit, so that nothing matches unless a bit of this rule sticks at 1
+  // somewhere behind z.
+  int merge_next;
+
+  task automatic merge_key(input int rule, input int merge_case, output logic [255:0] key,
+                           output logic [15:0] expected);
+    int labels [8];
+    int first;
+    int digit;
+    for (int p = 0; p < 8; p++)
+      labels[p] = 0;
+    first = merge_case == 0 ? rule % 8 : merge_case;
+    for (int k = 0; k < 5; k++)
+      labels[(first + k) % 8] = 1 + 4 * k + (rule >> 2 * k & 3);
+    if (merge_case > 0) begin
+      digit = rule % 5;
+      labels[merge_case - 1] = 1 + 4 * digit + ((rule >> 2 * digit & 3) + 1) % 4;
+    end
+    key = random_wide(KEY_STREAM);
+    for (int p = 0; p < 8; p++)
+      key[32 * p + 24 +: 8] = 8'(labels[p] * 37 + 11);
+    expected = merge_case == 0 ? {4'b0001, 12'(rule)} : 16'h0000;
+  endtask
+
   task automatic send_key(int slot);
     int index;
     int rule;
+    int edit;
+    int key_transition;
     logic [255:0] key;
     logic [15:0] expected;
     index = -1;
+    key_transition = transition;
     if (key_mode == MODE_FILE) begin
       if (key_set_shuffle)
         index = key_set[next_random(KEY_STREAM) % key_set_size];
@@ -451,13 +517,30 @@ module pcl_tb;
       for (int state = 0; state < 4; state++)
         slot_expect[slot][state] = keys[index][63 - 16*state -: 16];
       if (keys[index][327:320] >= CHECK_GROUP) begin
-        slot_old[slot] = edit_state[keys[index][327:320] - CHECK_GROUP];
-        slot_new[slot] = slot_old[slot];
+        edit = keys[index][327:320] - CHECK_GROUP;
+        slot_new[slot] = edit_state[edit];
+        slot_old[slot] = edit_moving[edit] ? 1 - edit_state[edit] : edit_state[edit];
+        key_transition = edit_transition[edit];
       end
       else begin
         slot_old[slot] = state_old;
         slot_new[slot] = state_new;
       end
+    end
+    else if (key_mode == MODE_MERGE) begin
+      merge_key(merge_next / MERGE_CASES, merge_next % MERGE_CASES, key, expected);
+      merge_next++;
+      for (int state = 0; state < 4; state++)
+        slot_expect[slot][state] = expected;
+      slot_old[slot] = 0;
+      slot_new[slot] = 0;
+    end
+    else if (key_mode == MODE_ANY) begin
+      key = random_wide(KEY_STREAM);
+      for (int state = 0; state < 4; state++)
+        slot_expect[slot][state] = ANY_RESULT;
+      slot_old[slot] = 0;
+      slot_new[slot] = 0;
     end
     else begin
       rule = int'(next_random(KEY_STREAM) % rule_count);
@@ -484,7 +567,7 @@ module pcl_tb;
     slot_valid[slot] = 1'b1;
     slot_tag[slot] = tag_next;
     slot_key[slot] = index;
-    slot_transition[slot] = transition;
+    slot_transition[slot] = key_transition;
     slot_edge[slot] = clk_cycle + 1;
     slot_time[slot] = $realtime + clk_low_ns;
     last_key_time = $realtime + clk_low_ns;
@@ -509,6 +592,7 @@ module pcl_tb;
   bit outstanding [8];
   bit partition_hold [8];
   bit hold_on_refuse [8];
+  bit partition_fresh [8];
   int last_taken [8];
   realtime taken_send_time [8];
   int first_send [8];
@@ -517,29 +601,40 @@ module pcl_tb;
   bit ring_check;
   bit ring_noise;
 
+  // The command in flight to each partition and what has come back of it
+  int flight_command [8];
+  int flight_expect [8];
+  realtime flight_time [8];
+  int flight_edge [8];
+  bit flight_taken [8];
+  bit flight_lost [8];
+
   bit emitting;
   int emit_command;
   int emit_word;
   int emit_partition;
   int emit_expect;
 
+  // A command that must go out at one ring edge exactly
+  int pinned_partition;
+  int pinned_edge;
+
   logic sent_valid [SLOTS];
   logic [31:0] sent_data [SLOTS];
   logic sent_header [SLOTS];
+  logic sent_last [SLOTS];
   int sent_partition [SLOTS];
-  int sent_expect [SLOTS];
-  int sent_command [SLOTS];
   realtime sent_time [SLOTS];
 
-  realtime ring_ok_time;
-  realtime ring_send_time;
   realtime last_reset_time;
-  int ring_fall_cycle;
+  realtime ring_fall_time;
   int ring_rise_cycle;
+  int ring_start_edge;
   bit ring_reset_seen;
-  bit ring_rise_seen;
+  bit ring_recover;
   int commands_taken;
   int commands_refused;
+  int commands_lost;
   int words_lost;
   int next_partition;
 
@@ -548,7 +643,7 @@ module pcl_tb;
   endfunction
 
   function automatic bit ring_busy();
-    if (emitting)
+    if (emitting || ring_recover)
       return 1'b1;
     for (int p = 0; p < 8; p++)
       if (outstanding[p] || (queue_size(p) != 0 && !partition_hold[p]))
@@ -556,60 +651,110 @@ module pcl_tb;
     return 1'b0;
   endfunction
 
-  function automatic bit word_may_be_lost(int slot, int cycle);
-    int sent_cycle;
-    sent_cycle = cycle - RING_LATENCY;
-    if (!ring_reset_seen || sent_cycle < ring_fall_cycle - RING_LATENCY - 1)
-      return 1'b0;
-    return !ring_rise_seen || sent_cycle < ring_rise_cycle + 6;
+  function automatic int ring_hop(int partition);
+    return partition < 4 ? partition : 11 - partition;
   endfunction
 
-  // A command must be taken when the partition's last taken command was sent after every
-  // reset and no key was in flight since then, so that its write went straight through.
+  function automatic int larger(int a, int b);
+    return a > b ? a : b;
+  endfunction
+
+  // Words on the ring when ring_rst_n falls may be lost, and the host sends nothing
+  // from the fall until it recovers.
+  function automatic bit word_may_be_lost(int slot);
+    return ring_reset_seen && ring_recover &&
+           sent_time[slot] >= ring_fall_time - RING_LOSS_CYCLES * RING_PERIOD;
+  endfunction
+
+  // A command must be taken by a partition that a ring reset has freed, or when its last
+  // taken command was sent after every core reset and no key was in flight since then,
+  // so that its write went straight through.
   function automatic int auto_expect(int partition, logic [31:0] header);
     if (!command_legal(header))
       return EXPECT_REFUSE;
-    if ($realtime < ring_ok_time || taken_send_time[partition] < last_reset_time)
+    if (partition_fresh[partition])
+      return EXPECT_TAKE;
+    if (taken_send_time[partition] < last_reset_time)
       return EXPECT_EITHER;
     if (last_key_time > taken_send_time[partition] - 30.0 * period_ns)
       return EXPECT_EITHER;
     return EXPECT_TAKE;
   endfunction
 
-  task automatic header_back(int slot, bit lost, bit taken);
-    int partition;
-    int head;
+  // A core reset that came after the send can still decide the outcome. A header that
+  // enters the ring at time t is judged in the input register of hop h against ring_hold
+  // as it stood at t + 2h ring cycles.
+  function automatic int final_expect(int partition);
+    int expected;
+    realtime hold_time;
+    expected = flight_expect[partition];
+    if (!command_legal(command_word(flight_command[partition], 0)))
+      return EXPECT_REFUSE;
+    if (core_reset_seen) begin
+      hold_time = flight_time[partition] + 2 * ring_hop(partition) * RING_PERIOD;
+      if (hold_time >= core_fall_time + HOLD_SURE_NS && hold_time <= core_rise_time)
+        return EXPECT_REFUSE;
+      if (expected == EXPECT_TAKE && hold_time > core_fall_time + HOLD_EARLIEST_NS &&
+          flight_edge[partition] < core_take_edge)
+        expected = EXPECT_EITHER;
+    end
+    return expected;
+  endfunction
+
+  // The host judges a command only once all of its words are back
+  task automatic command_back(int partition);
     int index;
-    partition = sent_partition[slot];
-    index = sent_command[slot];
+    int head;
+    bit taken;
+    index = flight_command[partition];
+    taken = flight_taken[partition];
     head = queue_head[partition];
     outstanding[partition] = 1'b0;
-    if (!lost) begin
-      if (sent_expect[slot] == EXPECT_TAKE && !taken)
-        fail($sformatf("command %0d to partition %0d refused (header %h)", index, partition, sent_data[slot]));
-      if (sent_expect[slot] == EXPECT_REFUSE && taken)
-        fail($sformatf("command %0d to partition %0d taken (header %h)", index, partition, sent_data[slot]));
-      if (taken) begin
-        commands_taken++;
-        last_taken[partition] = index;
-        taken_send_time[partition] = sent_time[slot];
-      end
-      else
-        commands_refused++;
-      if (queue_command[partition][head] != index)
-        fail($sformatf("command %0d came back while %0d heads the queue", index, queue_command[partition][head]));
-      else if (taken || !command_legal(sent_data[slot])) begin
-        queue_head[partition] = (head + 1) % QUEUE;
-        first_send[partition] = 1;
-      end
-      else begin
-        refused[partition]++;
-        if (hold_on_refuse[partition]) begin
-          partition_hold[partition] = 1'b1;
-          hold_on_refuse[partition] = 1'b0;
-        end
+    if (flight_lost[partition]) begin
+      commands_lost++;
+      return;
+    end
+    case (final_expect(partition))
+      EXPECT_TAKE:
+        if (!taken)
+          fail($sformatf("command %0d to partition %0d refused (header %h)", index, partition, command_word(index, 0)));
+      EXPECT_REFUSE:
+        if (taken)
+          fail($sformatf("command %0d to partition %0d taken (header %h)", index, partition, command_word(index, 0)));
+      default: ;
+    endcase
+    if (taken) begin
+      commands_taken++;
+      last_taken[partition] = index;
+      taken_send_time[partition] = flight_time[partition];
+      partition_fresh[partition] = 1'b0;
+    end
+    else
+      commands_refused++;
+    if (queue_command[partition][head] != index)
+      fail($sformatf("command %0d came back while %0d heads the queue", index, queue_command[partition][head]));
+    else if (taken || !command_legal(command_word(index, 0))) begin
+      queue_head[partition] = (head + 1) % QUEUE;
+      first_send[partition] = 1;
+    end
+    else begin
+      refused[partition]++;
+      if (hold_on_refuse[partition]) begin
+        partition_hold[partition] = 1'b1;
+        hold_on_refuse[partition] = 1'b0;
       end
     end
+  endtask
+
+  task automatic word_back(int slot, bit lost, bit taken);
+    int partition;
+    partition = sent_partition[slot];
+    if (sent_header[slot])
+      flight_taken[partition] = taken;
+    if (lost)
+      flight_lost[partition] = 1'b1;
+    if (sent_last[slot])
+      command_back(partition);
   endtask
 
   task automatic check_ring();
@@ -622,19 +767,20 @@ module pcl_tb;
         else if (sent_header[slot]) begin
           if (ring_out_data[30:0] !== sent_data[slot][30:0])
             fail($sformatf("header %h came back as %h", sent_data[slot], ring_out_data));
-          else
-            header_back(slot, 1'b0, ring_out_data[31]);
+          word_back(slot, 1'b0, ring_out_data[31]);
         end
-        else if (ring_out_data !== sent_data[slot])
-          fail($sformatf("data word %h came back as %h", sent_data[slot], ring_out_data));
+        else begin
+          if (ring_out_data !== sent_data[slot])
+            fail($sformatf("data word %h came back as %h", sent_data[slot], ring_out_data));
+          word_back(slot, 1'b0, 1'b0);
+        end
       end
       else if (ring_out_valid === 1'b0) begin
         if (sent_valid[slot]) begin
-          if (!word_may_be_lost(slot, ring_cycle))
+          if (!word_may_be_lost(slot))
             fail($sformatf("ring word %h did not come back", sent_data[slot]));
           words_lost++;
-          if (sent_header[slot])
-            header_back(slot, 1'b1, 1'b0);
+          word_back(slot, 1'b1, 1'b0);
         end
       end
       else
@@ -643,54 +789,115 @@ module pcl_tb;
     end
   endtask
 
+  // After a ring reset every word still on its way is lost and must not come back. The
+  // host resends every command that did not come back whole, after the last taken
+  // command of its partition, and every partition is free again.
+  task automatic recover_ring();
+    ring_recover = 1'b0;
+    ring_check = 1'b1;
+    for (int slot = 0; slot < SLOTS; slot++)
+      if (sent_valid[slot]) begin
+        sent_valid[slot] = 1'b0;
+        words_lost++;
+      end
+    for (int p = 0; p < 8; p++) begin
+      if (outstanding[p]) begin
+        outstanding[p] = 1'b0;
+        commands_lost++;
+        queue_expect[p][queue_head[p]] = EXPECT_AUTO;
+      end
+      partition_fresh[p] = 1'b1;
+      if (last_taken[p] >= 0) begin
+        queue_head[p] = (queue_head[p] + QUEUE - 1) % QUEUE;
+        queue_command[p][queue_head[p]] = last_taken[p];
+        queue_expect[p][queue_head[p]] = EXPECT_AUTO;
+        first_send[p] = 1;
+      end
+    end
+  endtask
+
+  // Other commands keep clear of a pinned edge, so the pinned one goes out exactly then
+  function automatic bit may_start(int partition, int first_edge);
+    int index;
+    if (queue_size(partition) == 0 || outstanding[partition] || partition_hold[partition])
+      return 1'b0;
+    if (pinned_partition < 0)
+      return 1'b1;
+    if (partition == pinned_partition)
+      return first_edge >= pinned_edge;
+    index = queue_command[partition][queue_head[partition]];
+    return first_edge + command_length(index) < pinned_edge;
+  endfunction
+
+  task automatic start_command(int partition);
+    emitting = 1'b1;
+    emit_partition = partition;
+    emit_command = queue_command[partition][queue_head[partition]];
+    emit_expect = queue_expect[partition][queue_head[partition]];
+    if (emit_expect == EXPECT_AUTO || !first_send[partition])
+      emit_expect = auto_expect(partition, command_word(emit_command, 0));
+    emit_word = 0;
+    next_partition = (partition + 1) % 8;
+  endtask
+
   task automatic drive_ring();
     int slot;
     int partition;
+    int first_edge;
     logic [31:0] word;
     slot = ring_cycle % SLOTS;
+    first_edge = ring_cycle + 1;
     sent_valid[slot] = 1'b0;
     ring_in_valid <= 1'b0;
     ring_in_data <= next_random(RING_STREAM);
 
-    // Nothing is sent from a ring reset until words are carried again, and a command
-    // that the reset cut is dropped, since its data words would be read as headers.
-    if (ring_rst_n !== 1'b1 || $realtime < ring_send_time)
+    // A command cut by a ring reset is dropped, since its data words would be read as
+    // headers, and nothing goes out until the host recovers.
+    if (ring_rst_n !== 1'b1)
       emitting = 1'b0;
     else if (ring_noise)
       ring_in_valid <= next_random(RING_STREAM) % 2 == 0;
-    else if (!emitting && host_enable) begin
-      for (int step = 0; step < 8 && !emitting; step++) begin
-        partition = (next_partition + step) % 8;
-        if (queue_size(partition) != 0 && !outstanding[partition] && !partition_hold[partition]) begin
-          emitting = 1'b1;
-          emit_partition = partition;
-          emit_command = queue_command[partition][queue_head[partition]];
-          emit_expect = queue_expect[partition][queue_head[partition]];
-          if (emit_expect == EXPECT_AUTO || !first_send[partition])
-            emit_expect = auto_expect(partition, command_word(emit_command, 0));
-          emit_word = 0;
-          next_partition = (partition + 1) % 8;
+    else if (first_edge >= ring_start_edge) begin
+      if (ring_recover)
+        recover_ring();
+      if (!emitting && host_enable) begin
+        if (pinned_partition >= 0 && first_edge >= pinned_edge) begin
+          if (first_edge > pinned_edge || !may_start(pinned_partition, first_edge))
+            fail($sformatf("command to partition %0d missed ring edge %0d", pinned_partition, pinned_edge));
+          else
+            start_command(pinned_partition);
+          pinned_partition = -1;
+        end
+        for (int step = 0; step < 8 && !emitting; step++) begin
+          partition = (next_partition + step) % 8;
+          if (may_start(partition, first_edge))
+            start_command(partition);
         end
       end
-    end
-    if (emitting && !ring_noise) begin
-      word = command_word(emit_command, emit_word);
-      ring_in_valid <= 1'b1;
-      ring_in_data <= word;
-      sent_valid[slot] = 1'b1;
-      sent_data[slot] = word;
-      sent_header[slot] = emit_word == 0;
-      sent_partition[slot] = emit_partition;
-      sent_command[slot] = emit_command;
-      sent_expect[slot] = emit_expect;
-      sent_time[slot] = $realtime;
-      if (emit_word == 0) begin
-        outstanding[emit_partition] = 1'b1;
-        first_send[emit_partition] = 0;
+      if (emitting) begin
+        word = command_word(emit_command, emit_word);
+        ring_in_valid <= 1'b1;
+        ring_in_data <= word;
+        sent_valid[slot] = 1'b1;
+        sent_data[slot] = word;
+        sent_header[slot] = emit_word == 0;
+        sent_last[slot] = emit_word == command_length(emit_command);
+        sent_partition[slot] = emit_partition;
+        sent_time[slot] = $realtime + RING_PERIOD / 2.0;
+        if (emit_word == 0) begin
+          outstanding[emit_partition] = 1'b1;
+          first_send[emit_partition] = 0;
+          flight_command[emit_partition] = emit_command;
+          flight_expect[emit_partition] = emit_expect;
+          flight_time[emit_partition] = sent_time[slot];
+          flight_edge[emit_partition] = first_edge;
+          flight_taken[emit_partition] = 1'b0;
+          flight_lost[emit_partition] = 1'b0;
+        end
+        emit_word++;
+        if (emit_word == command_length(emit_command) + 1)
+          emitting = 1'b0;
       end
-      emit_word++;
-      if (emit_word == command_length(emit_command) + 1)
-        emitting = 1'b0;
     end
   endtask
 
@@ -814,70 +1021,52 @@ module pcl_tb;
     while (key_pause != 0);
   endtask
 
-  task automatic resend_last_taken();
-    @(posedge ring_clk);
-    host_enable = 1'b0;
-    while (emitting || outstanding[0] || outstanding[1] || outstanding[2] || outstanding[3] ||
-           outstanding[4] || outstanding[5] || outstanding[6] || outstanding[7])
-      @(posedge ring_clk);
-    host_enable = 1'b1;
-    for (int p = 0; p < 8; p++)
-      if (last_taken[p] >= 0) begin
-        queue_head[p] = (queue_head[p] + QUEUE - 1) % QUEUE;
-        queue_command[p][queue_head[p]] = last_taken[p];
-        queue_expect[p][queue_head[p]] = EXPECT_AUTO;
-        first_send[p] = 1;
-      end
-  endtask
-
+  // Commands sent while rst_n is low follow the hold rules, and once it rises they are
+  // taken from core_take_edge. A ring reset that ended during the core reset holds the
+  // host until then.
   task automatic core_reset(real low_ns);
     core_fall_time = $realtime;
+    core_rise_time = $realtime + low_ns;
+    core_take_edge = NEVER;
     core_reset_seen = 1'b1;
     core_rise_seen = 1'b0;
     loss_phase = 0;
     last_reset_time = $realtime;
-    ring_ok_time = $realtime + 1.0e6;
     rst_n = 1'b0;
     #(low_ns);
     rst_n = 1'b1;
     core_rise_edge = clk_cycle;
     core_rise_seen = 1'b1;
-    last_reset_time = $realtime;
-    ring_ok_time = $realtime + (take_cycle + 0.5) * RING_PERIOD;
+    core_take_edge = ring_cycle + take_cycle;
+    if (ring_recover && ring_rst_n === 1'b1)
+      ring_start_edge = larger(ring_rise_cycle + carry_cycle, core_take_edge);
   endtask
 
   task automatic ring_reset(real low_ns);
-    ring_fall_cycle = ring_cycle;
+    ring_fall_time = $realtime;
     ring_reset_seen = 1'b1;
-    ring_rise_seen = 1'b0;
-    last_reset_time = $realtime;
-    ring_ok_time = $realtime + 1.0e6;
+    ring_recover = 1'b1;
+    ring_start_edge = NEVER;
     ring_rst_n = 1'b0;
     #(low_ns);
     ring_rst_n = 1'b1;
     ring_rise_cycle = ring_cycle;
-    ring_rise_seen = 1'b1;
-    last_reset_time = $realtime;
-    ring_ok_time = $realtime + 6.5 * RING_PERIOD;
-    ring_send_time = ring_ok_time;
+    ring_start_edge = larger(ring_rise_cycle + carry_cycle, core_take_edge);
   endtask
 
-  // Both resets, then wait until keys and commands are accepted again
+  // Both resets at their minimum length from time 0. The first command goes out at the
+  // first ring edge at which it must be taken.
   task automatic power_up();
-    rst_n = 1'b0;
-    ring_rst_n = 1'b0;
-    #(120.0);
-    rst_n = 1'b1;
-    #(11.0);
-    ring_rst_n = 1'b1;
+    fork
+      core_reset(CORE_RESET_NS);
+      ring_reset(RING_RESET_NS);
+    join
     result_check = 1'b1;
-    ring_check = 1'b1;
-    #(60.0);
-    ring_ok_time = $realtime;
-    last_reset_time = $realtime - 1.0;
-    for (int p = 0; p < 8; p++)
-      taken_send_time[p] = $realtime;
-    @(posedge clk);
+  endtask
+
+  task automatic wait_recovered();
+    while (ring_recover)
+      @(posedge ring_clk);
   endtask
 
   // Runs
@@ -894,6 +1083,12 @@ module pcl_tb;
     queue_group(1, EXPECT_AUTO);
     wait_ring_idle();
     run_keys(MODE_FILE, key_set_size, 0);
+
+    // Every rule through the merge, as the only match and as a near miss behind each partition
+    read_commands("tests/cases/merge_load.mem", "");
+    load_table();
+    merge_next = 0;
+    run_keys(MODE_MERGE, RULES * MERGE_CASES, 0);
   endtask
 
   task automatic test_random(int seed);
@@ -921,27 +1116,53 @@ module pcl_tb;
     $display("FIGURE latency_cycles %0d", first_result_cycle - first_key_cycle);
   endtask
 
+  // Each injection and each clean rewrite goes in one of two ways. Held by back-to-back
+  // keys for a few ring cycles and then written in a single idle cycle, so every key
+  // before the idle cycle sees the old word and every key after it the new one. Or sent
+  // under keys with idle cycles, in which each key sees the old or the new word and no
+  // key sees the old one after a key has seen the new one.
   task automatic test_errors();
     int groups;
     int state;
+    int step;
     read_commands("tests/cases/main_load.mem", "tests/cases/errors_commands.mem");
     read_keys("tests/cases/errors_keys.mem");
     load_table();
     groups = 0;
     for (int index = load_count; index < command_count; index++)
       groups = command_group(index) > groups ? command_group(index) : groups;
+    key_set_shuffle = 1'b1;
+    step = 0;
     for (int group = 1; group <= groups; group++) begin
-      state = 1;
+      use_keys(group, group);
+      state = 0;
       for (int index = load_count; index < command_count; index++)
         if (command_group(index) == group) begin
-          @(posedge ring_clk);
-          queue(index, EXPECT_AUTO);
-          wait_ring_idle();
-          wait_clk(20);
+          if (step % 2 == 0) begin
+            set_state(state, state);
+            start_keys(MODE_FILE, -1, 0);
+            wait_clk(30);
+            @(posedge ring_clk);
+            queue(index, EXPECT_AUTO);
+            wait_ring_idle();
+            wait_ring(step / 2 % 4);
+            pause_keys(1, 1 - state);
+            wait_clk(40);
+            drain();
+          end
+          else begin
+            set_state(state, 1 - state);
+            start_keys(MODE_FILE, -1, 25);
+            wait_clk(10);
+            @(posedge ring_clk);
+            queue(index, EXPECT_AUTO);
+            wait_ring_idle();
+            drain();
+          end
+          state = 1 - state;
           set_state(state, state);
-          use_keys(group, group);
-          run_keys(MODE_FILE, 2 * key_set_size, 20);
-          state = 0;
+          run_keys(MODE_FILE, key_set_size, 20);
+          step++;
         end
     end
   endtask
@@ -1010,6 +1231,20 @@ module pcl_tb;
     pause_keys(30, 3);
     wait_clk(400);
     drain();
+
+    // A rule word rewritten with its own value right after another word of the same SRAM,
+    // under a key that reads it in every other cycle and must keep its result
+    for (int p = 0; p < 8; p++) begin
+      use_keys(6 + p, 6 + p);
+      set_state(0, 0);
+      start_keys(MODE_FILE, -1, 50);
+      wait_clk(20);
+      @(posedge ring_clk);
+      queue_group(6 + p, EXPECT_AUTO);
+      wait_ring_idle();
+      wait_clk(40);
+      drain();
+    end
   endtask
 
   // Words on every ring cycle from before rst_n falls until the first cycle in which
@@ -1028,13 +1263,20 @@ module pcl_tb;
     wait_ring(6);
     #(phase_ns);
     core_reset(CORE_RESET_NS);
-    wait_ring(take_cycle);
+    pinned_partition = partition;
+    pinned_edge = core_take_edge;
     partition_hold[partition] = 1'b0;
+    while (pinned_partition >= 0)
+      @(posedge ring_clk);
   endtask
 
-  // The command that flips the edit of a partition, which its check keys then expect
+  // The command that flips the edit of a partition. Until the ring settles, its check
+  // keys may see the old or the new word, and never the old one after the new.
   function automatic int toggle_edit(int partition);
     edit_state[partition] = 1 - edit_state[partition];
+    edit_moving[partition] = 1'b1;
+    transitions++;
+    edit_transition[partition] = transitions;
     return group_command(edit_state[partition] == 1 ? 1 : 2, partition);
   endfunction
 
@@ -1053,6 +1295,8 @@ module pcl_tb;
 
   task automatic check_edits();
     settle_ring(-1);
+    for (int p = 0; p < 8; p++)
+      edit_moving[p] = 1'b0;
     use_keys(CHECK_GROUP, CHECK_GROUP + 7);
     run_keys(MODE_FILE, 3 * key_set_size, 0);
   endtask
@@ -1072,12 +1316,13 @@ module pcl_tb;
       check_edits();
     end
 
-    // A long reset: the key in the 24th cycle after release gives its result
+    // A long reset, with a command at the first ring edge at which it must be taken
     use_keys(1, 1);
     start_keys(MODE_FILE, -1, 0);
     wait_clk(40);
     core_reset(150.0);
-    wait_ring(take_cycle);
+    pinned_partition = 1;
+    pinned_edge = core_take_edge;
     queue(toggle_edit(1), EXPECT_TAKE);
     wait_clk(80);
     check_edits();
@@ -1121,8 +1366,7 @@ module pcl_tb;
           ring_reset(RING_RESET_NS);
         end
       join
-      wait_ring(8);
-      resend_last_taken();
+      wait_recovered();
       wait_ring(40);
       settle_ring(intended);
       wait_clk(80);
@@ -1133,11 +1377,15 @@ module pcl_tb;
 
   task automatic test_held_core_reset();
     int partition;
+    int offset;
+    int base;
     read_commands("tests/cases/main_load.mem", "tests/cases/reset_commands.mem");
     read_keys("tests/cases/reset_keys.mem");
     load_table();
     use_keys(1, 1);
     key_set_shuffle = 1'b1;
+
+    // Back-to-back keys keep a taken write waiting through the reset
     for (int round = 0; round < 3; round++) begin
       partition = (3 * round + 2) % 8;
       use_keys(1, 1);
@@ -1152,14 +1400,57 @@ module pcl_tb;
       wait_clk(120);
       check_edits();
     end
+
+    // With no key in the way, rst_n falls in each ring cycle from four before a header
+    // reaches its partition to one after. Either ring_hold refuses it, or the core enters
+    // reset while the handshake of the write is ending.
+    for (int step = 0; step < 12; step++) begin
+      partition = (3 * step + 1) % 8;
+      offset = 2 * ring_hop(partition) - 4 + step % 6;
+      @(posedge ring_clk);
+      base = ring_cycle + 24;
+      pinned_partition = partition;
+      pinned_edge = base;
+      queue(toggle_edit(partition), EXPECT_EITHER);
+      wait_ring(base + offset - ring_cycle);
+      #(0.3 + 0.41 * (step % 9));
+      core_reset(CORE_RESET_NS);
+      wait_clk(60);
+      check_edits();
+    end
+
+    // A taken write held by back-to-back keys until a single idle cycle that comes 16
+    // to 40 ns after rst_n falls, so the core enters reset with the write still waiting,
+    // just done and acknowledged, or at the end of its handshake. The keys are the check
+    // key of that partition.
+    for (int step = 0; step < 17; step++) begin
+      partition = (5 * step + 3) % 8;
+      use_keys(CHECK_GROUP + partition, CHECK_GROUP + partition);
+      start_keys(MODE_FILE, -1, 0);
+      wait_clk(30);
+      @(posedge ring_clk);
+      queue(toggle_edit(partition), EXPECT_AUTO);
+      wait_ring_idle();
+      #(0.37 * step);
+      fork
+        core_reset(CORE_RESET_NS);
+        begin
+          #(16.0 + 1.5 * step);
+          pause_keys(1, -1);
+        end
+      join
+      wait_clk(60);
+      check_edits();
+    end
   endtask
 
   task automatic test_both_resets();
     int group;
+    real ring_delay_ns [4] = '{0.0, 17.3, 35.9, 52.0};
     read_commands("tests/cases/main_load.mem", "tests/cases/reset_commands.mem");
     read_keys("tests/cases/reset_keys.mem");
     load_table();
-    for (int round = 0; round < 3; round++) begin
+    for (int round = 0; round < 4; round++) begin
       group = round % 2 == 0 ? 1 : 2;
       use_keys(1, 1);
       key_set_shuffle = 1'b1;
@@ -1175,22 +1466,23 @@ module pcl_tb;
       fork
         core_reset(CORE_RESET_NS);
         begin
-          #(0.9 * round);
+          #(ring_delay_ns[round]);
           ring_reset(RING_RESET_NS);
         end
       join
-      wait_ring(14);
-      resend_last_taken();
+      wait_recovered();
       wait_clk(100);
       check_edits();
     end
   endtask
 
+  // Every input takes random values, then both resets are held for their minimum length.
+  // Keys from the rise of rst_n are checked for their result and tag alone, since the
+  // tables hold whatever they started with, and the first command goes out at the first
+  // ring edge at which it must be taken.
   task automatic test_random_start();
     drive_noise = 1'b1;
     ring_noise = 1'b1;
-    scan_en = 1'b1;
-    test_mode = 1'b1;
     for (int step = 0; step < 40; step++) begin
       rst_n = next_random(TEST_STREAM) % 2 == 0;
       ring_rst_n = next_random(TEST_STREAM) % 2 == 0;
@@ -1199,9 +1491,6 @@ module pcl_tb;
       scan_in = 9'(next_random(TEST_STREAM));
       #(0.61);
     end
-    rst_n = 1'b0;
-    ring_rst_n = 1'b0;
-    #(20.0);
     drive_noise = 1'b0;
     ring_noise = 1'b0;
     scan_en = 1'b0;
@@ -1210,7 +1499,9 @@ module pcl_tb;
     power_up();
     read_commands("tests/cases/main_load.mem", "tests/cases/reset_commands.mem");
     read_keys("tests/cases/reset_keys.mem");
+    start_keys(MODE_ANY, 60, 0);
     load_table();
+    drain();
     use_keys(1, CHECK_GROUP + 7);
     key_set_shuffle = 1'b1;
     run_keys(MODE_FILE, 800, 20);
@@ -1242,12 +1533,14 @@ module pcl_tb;
     random_state[RING_STREAM] = 64'hc2b2ae3d27d4eb4f ^ (64'(seed) << 17);
     random_state[TEST_STREAM] = 64'h165667b19e3779f9 ^ (64'(seed) << 33);
     errors = 0;
-    if (!$value$plusargs("core_loss_ns=%f", loss_ns))
-      loss_ns = 48.0;
+    if (!$value$plusargs("core_keep_ns=%f", keep_ns))
+      keep_ns = 20.0;
     if (!$value$plusargs("core_result_cycle=%d", result_cycle))
-      result_cycle = 24;
+      result_cycle = 20;
     if (!$value$plusargs("core_take_cycle=%d", take_cycle))
       take_cycle = 12;
+    if (!$value$plusargs("ring_carry_cycle=%d", carry_cycle))
+      carry_cycle = 6;
     if (!$value$plusargs("error_limit=%d", error_limit))
       error_limit = 20;
     result_check = 1'b0;
@@ -1275,17 +1568,21 @@ module pcl_tb;
     first_key_cycle = -1;
     core_reset_seen = 1'b0;
     core_rise_seen = 1'b0;
+    core_take_edge = 0;
     loss_phase = 0;
     ring_reset_seen = 1'b0;
-    ring_rise_seen = 1'b0;
+    ring_recover = 1'b0;
+    ring_start_edge = 0;
+    ring_rise_cycle = 0;
     host_enable = 1'b0;
     emitting = 1'b0;
+    pinned_partition = -1;
+    pinned_edge = 0;
     next_partition = 0;
     commands_taken = 0;
     commands_refused = 0;
+    commands_lost = 0;
     words_lost = 0;
-    ring_ok_time = 1.0e9;
-    ring_send_time = 0.0;
     last_reset_time = 0.0;
     clk_cycle = 0;
     ring_cycle = 0;
@@ -1304,6 +1601,10 @@ module pcl_tb;
       first_send[p] = 1;
       refused[p] = 0;
       edit_state[p] = 0;
+      edit_moving[p] = 1'b0;
+      edit_transition[p] = 0;
+      partition_fresh[p] = 1'b0;
+      flight_command[p] = -1;
     end
     for (int t = 0; t < 1024; t++)
       flipped[t] = 1'b0;
@@ -1337,8 +1638,8 @@ module pcl_tb;
     drain();
     wait_ring_idle();
     wait_ring(RING_LATENCY + 4);
-    $display("%s: %0d keys, %0d results, %0d lost to resets, %0d commands taken, %0d refused, %0d ring words lost",
-             test_name, keys_sent, results_seen, keys_lost, commands_taken, commands_refused, words_lost);
+    $display("%s: %0d keys, %0d results, %0d lost to resets, %0d commands taken, %0d refused, %0d lost, %0d ring words lost",
+             test_name, keys_sent, results_seen, keys_lost, commands_taken, commands_refused, commands_lost, words_lost);
     if (errors == 0)
       $display("BENCH PASS");
     else
