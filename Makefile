@@ -160,7 +160,8 @@ include flow/pcl_top/top.mk
 SIGNOFF ?= signoff
 CHECK_DIR = $(BUILD_DIR)/checks
 
-.PHONY: lint field-equiv field-early top-early bench-check field-paths sram-views top-check ci
+.PHONY: lint field-equiv field-early top-early bench-check bench-check-field bench-check-top \
+	field-paths sram-views top-check ci
 
 lint:
 	scripts/lint_rules.sh $(BUILD_DIR)/lint
@@ -198,11 +199,16 @@ field-early: field-place sram-views
 top-early: top-synth sram-views
 	$(SIGNOFF) run signoff/pcl_top.toml --early $(TOP_SYNTH)/pcl_top.v --out $(CHECK_DIR)/top_early
 
-# Source checks of both levels; the partition is tested where it stands
-BENCH_CHECKS ?= lock,design,bench
+# Source checks of both levels, side by side; the partition is tested where
+# it stands, in the top's bench
+BENCH_CHECKS ?= lock,design,bench,coverage,mutants
 
-bench-check: sram-views
+bench-check: bench-check-field bench-check-top
+
+bench-check-field: sram-views
 	$(SIGNOFF) run signoff/pcl_field.toml --only $(BENCH_CHECKS) --out $(CHECK_DIR)/field_bench
+
+bench-check-top: sram-views
 	$(SIGNOFF) run signoff/pcl_top.toml --only $(BENCH_CHECKS) --out $(CHECK_DIR)/top_bench
 
 ci: lint bench-check ci-flow field-equiv field-early top-early
