@@ -488,6 +488,19 @@ utilization gives a core of about 28,100 um\ :sup:`2`. The outline that the
 floorplan derives from this is given in the physical design document.
 
 
+RTL freeze
+~~~~~~~~~~
+
+The RTL is frozen at commit 8a369ff. Later changes need a reason from a
+report, a review or a failing test. At the freeze the partition synthesizes
+to 6,834 cells (1,661 flops) and the top to 13,155 cells of its own (5,447
+flops), 67,827 in all. The partition's outline for 50% starting utilization
+is 193.97 x 149.04 um (1.30:1). The top's outline follows from the
+partitions rather than from its own cells: two rows of 193.97 um partitions
+with 9.98 um channels and a 39.96 um spine give 805.84 x 338.04 um, and the
+top's cells fill about a tenth of the spine's rows.
+
+
 Power grid
 ----------
 
