@@ -10,3 +10,4 @@ run,commit,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,note
 104,5ef6bee,pcl_field,global route,,,,6,,,denser grid: M5 pairs at the SRAM pin edges and three M6 pairs above band 3 overflow at rule SRAM 1
 105,5ef6bee,pcl_field,eco,84.0,0.0,14.4,0,0,1223,new grid: M5 pairs 1.0 um inside the row ends and two M6 pairs above band 3; ir 0.231/0.205% of 0.6
 106,5ef6bee,pcl_field,signoff,90.1,0.0,13.8,0,0,1223,whole sign-off: 27 passed; ir 0.231/0.205% of 0.6
+009,e7eeec7,pcl_field,placement,0.0,0.0,,,,,no negative slack; level loops 132.5 ps and result address 559.3 ps reported (B1 and B2)
