@@ -186,6 +186,17 @@ a constraint file without ``set_driving_cell``, and from the partition after
 its clock tree, so that the clock pin shows the tree's root and the model
 carries the tree's latency.
 
+The abstract that the partition's flow writes gives each layer the
+partition's own shapes, grown by a spacing. The top's router then ran wires
+through the gaps between them, and a grown shape at the north edge covers
+the pins, so that the first route left 770 violations along the partition
+edges. The top therefore reads a copy made at run time
+(``flow/pcl_top/abstract.tcl``, ``build/pcl_top/views/pcl_field.lef``) that
+blocks M1 to M5 whole and M6 outside the bands. The router reaches a pin
+inside such a blockage cleanly. The M6 supply pins are left out of the
+blockage, so that the M7 vias land on them clear of it. Pins and size are
+the partition's own, and sign-off reads the same copy.
+
 
 Power grid
 ----------
@@ -346,7 +357,8 @@ Flow
 
 Each step saves its database, DEF and netlist under ``build/pcl_top/layout``
 and runs again only when one of its inputs changes. The partition's abstract
-and timing model are ``FIELD_LEF`` and ``FIELD_LIB``.
+and timing models are ``FIELD_LEF``, ``FIELD_LIB`` (SS) and
+``FIELD_FAST_LIB`` (FF).
 
 .. list-table::
    :header-rows: 1
@@ -364,8 +376,22 @@ and timing model are ``FIELD_LEF`` and ``FIELD_LIB``.
        and the drop estimate
    * - ``make top-sources``
      - sign-off's power sources at the bumps
-   * - ``make top-clock``, ``top-route``, ``top-final``
-     - clock tree, routing, fill and hand-off
+   * - ``make top-clock``
+     - test port trees, port buffers, clock trees, setup and hold repair
+   * - ``make top-route``
+     - global routing, repair on global routes, fill, detailed routing
+   * - ``make top-final``
+     - ECO rounds on extracted parasitics, final database, DEF, netlist and
+       SPEF in ``build/pcl_top/final``
+   * - ``make top-gds``
+     - ``build/pcl_top/final/pcl_top.gds``, with the kit's cells and the
+       partition's GDS
+   * - ``make top-picture``
+     - the layout picture in ``doc/images``
+   * - ``make flat-timing``
+     - flat timing of both netlists in both modes at SS and FF
+   * - ``make ir-instances``
+     - drop of every partition copy from both levels' sign-off runs
 
 A step fails on a constraint that matches nothing, on an endpoint without a
 constraint, on an illegal placement and on an unconnected supply pin.
@@ -376,7 +402,7 @@ Placed timing
 
 At placement (768 rules, slow corner, derates and uncertainty, estimated
 wires, ideal clocks) every path of the top meets 943 ps: the worst slack is
-83.7 ps and the total negative slack is 0.
+55.0 ps and the total negative slack is 0.
 
 .. list-table::
    :header-rows: 1
@@ -384,27 +410,322 @@ wires, ideal clocks) every path of the top meets 943 ps: the worst slack is
    * - Path
      - Worst slack (ps)
    * - Key port to key register
-     - 106
+     - 125
    * - Key register to partition inputs
-     - 188
+     - 215
    * - Partition outputs to column AND
-     - 392
+     - 259
    * - Column AND to half AND
-     - 332
+     - 380
    * - Half AND to group priority (final AND and lowest set bit)
-     - 84
+     - 55
    * - Group priority and reset to result register
-     - 160
+     - 130
    * - Result register to ports
-     - 85
+     - 96
 
 The group priority is the tightest path. Its lowest-set-bit search over 64
 bits is built as a chain of about 25 gates, not a tree. Hold is left to the
-clock tree step, and at placement the worst hold is -7.4 ps on the key and
+clock tree step, and at placement the worst hold is -7.7 ps on the key and
 ring input registers.
 
-These figures rest on interim views of the partition, written from its placed
-database before its clock tree, so they are estimates. The partition's clock
-pin then loads about 1 pF and its outputs carry no internal clock latency, so
-the clock tree and flat timing across the boundary need the views of the
-built partition.
+These figures use the built partition's views. With the interim views,
+written before the partition's clock tree, the worst slack was 83.7 ps.
+
+
+Clock tree
+----------
+
+From the clock step on every layout step times the slow (SS) and the fast
+(FF) corner in one session, each with the partition's timing model of that
+corner. The model gives the partition's clock pin the latency of its own
+tree from the pin to its registers, as a least and a most value:
+
+.. list-table:: Partition insertion from its timing models (ps)
+   :header-rows: 1
+
+   * - Clock
+     - SS
+     - FF
+   * - ``clk``
+     - 173 to 226
+     - 108 to 142
+   * - ``ring_clk``
+     - 105 to 125
+     - 62 to 73
+
+The tree builder treats each partition's clock pin as a sink with this
+insertion, so the spine's registers end up later than the partitions' pins
+by about the mean insertion. We check the result in every step from the
+clock tree on: for each corner and clock, the mean arrival at the top's
+registers against each partition's pin arrival plus the mean of its
+insertion (``flow/pcl_top/balance.tcl``, reports ``*_balance.rpt``). Both
+trees have a ``BUFx12`` root, ``BUFx4`` to ``BUFx12`` in the tree, and a skew
+bound of 25 ps.
+
+Clock wires are planned on M5 and routed on M5 to M7. On M2 to M7, as the
+signals, the spine's deep leaves took the lower layers, and on global routes
+the top's registers came 41 ps later than the partitions' registers at SS.
+On M5 to M7 the gap was 25 ps there, and after extraction it is within the
+limits below.
+
+.. list-table:: Clock balance on the final layout (extracted)
+   :header-rows: 1
+
+   * - Clock, corner
+     - Top registers, mean arrival (ps)
+     - Partition registers against the top's (ps)
+   * - ``clk``, SS
+     - 609
+     - -7.7 to +0.8
+   * - ``clk``, FF
+     - 370
+     - +2.3 to +9.4
+   * - ``ring_clk``, SS
+     - 515
+     - -7.9 to -3.5
+   * - ``ring_clk``, FF
+     - 313
+     - -4.8 to -2.1
+
+The latency is long because the clock enters at the west edge and the
+farthest partition pin is 650 um away, and the spine's registers must then
+wait for the partition's own tree. The trees have 418 buffers.
+
+Before the tree, ``scan_en`` and ``test_mode`` are repaired with their case
+analysis lifted, so that the scan enable gets a buffer tree (149 nets, at
+most 67 loads a net) and ``test_mode``, which crosses the die to all eight
+partitions, meets the partitions' 307 ps slew limit. Every port gets a buffer
+of its own unless one stands there already (344). The port buffers are held
+(``set_dont_touch``), because setup repair took those of the two reset pins
+out again. After the tree the constraints are read again with the tree
+marked as built, so that the port budgets count from the mean arrival.
+
+Hold is repaired to 10 ps at both corners with ``scan_en`` free, so that the
+chain hops of shift mode are padded with the functional paths. The clock step
+adds about 1,800 hold buffers, most of them on the column AND registers,
+which capture the partitions' ``match_vector`` a short hop across the spine,
+and on the key inputs.
+
+
+Routing
+-------
+
+Signals are routed on M2 to M7 with M1 for pin access, and clocks on M5 to
+M7. M8 and M9 carry the grid alone. The spine carries nearly all the
+wiring: in the final route only about 130 um of M6 lies in the partitions'
+bands, which stay free for later buses.
+
+Global routing ends without overflow, without layer adjustments. Repair on
+the global routes fixes slew and capacitance (171 buffers) and setup, and
+repairs hold only where it misses 5 ps, because the repair otherwise pads
+every endpoint that meets hold narrowly (about 4,000 buffers in earlier
+runs). In the final run hold met the margin there. Fillers and decaps of
+both threshold flavours go in before detailed routing.
+
+The router buffers every net into or over a hardened block against
+crosstalk from its neighbours unless told not to, which no limit asks for.
+In a first trial it added 7,089 buffers on global routes. The top's steps
+turn that repair off after loading the design.
+
+.. list-table:: Routed top (768 rules)
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - Overflow after global routing
+     - 0
+   * - Router violations after detailed routing
+     - 0
+   * - Wire length (signals)
+     - 819,000 um, 273,000 of it on M4 and 187,000 on M6
+   * - Setup WNS at SS, extracted
+     - +64.7 ps
+   * - Hold at FF, extracted, ``scan_en`` free
+     - +7.9 ps
+   * - Cells of the top, without fill and taps
+     - 21,380, of them 5,447 scan flops and about 7,800 repair buffers and
+       inverters
+
+The ECO step writes the routed design, extracts it and looks for setup
+below 0, hold below 5 ps at either corner with ``scan_en`` free, and slew,
+capacitance or fanout over their limits with both test ports free. Each
+round repairs on an incremental global route, legalizes with every
+unchanged cell locked, routes the touched nets again and extracts again, up
+to three rounds. In the final run nothing was left after routing, so no
+round ran. The GDS is streamed from the final DEF by ``flow/merge_gds.py``
+with the kit's cells and the partition's own GDS.
+
+.. image:: images/pcl_top_layout.png
+   :alt: Routed classifier top, signal wiring in the spine between the partitions' outlines
+
+
+Sign-off
+--------
+
+The top is signed off with ``signoff run signoff/pcl_top.toml``, which reads
+the final DEF, the merged GDS and the partition's views, and the
+partition's own sign-off run for its power and for the level check. The
+whole run on the final layout (768 rules, with the partition's views and
+run of its new grid) passed 28 checks and failed two. Its figures are
+recorded in ``runs/signoff.csv``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - Setup, every mode and corner
+     - pass, worst +76.6 ps (func, SS)
+   * - Hold, every mode and corner
+     - pass, worst +7.0 ps
+   * - Clocks, electrical limits, constraints, exceptions
+     - pass
+   * - Placement, macros, grid, routing
+     - pass, 0 router violations
+   * - Power at the sustained workload
+     - 243.4 mW, each partition at 28.54 mW of its own run
+   * - Static drop
+     - pass, 1.40% on VDD and 1.49% on VSS (limit 1.8%)
+   * - Bench, coverage, mutants, gate-level runs, crossings
+     - pass
+   * - DRC
+     - pass on 551 of the die's 2,754 windows of 10 um, no marker beyond
+       the rules that stock blocks break
+   * - LVS
+     - pass, metal and vias traced to every cell pin
+   * - ``equiv``, ``rtl``
+     - fail on 16 partition inputs, every other point proved
+   * - Levels
+     - pass, the partition's run passed on the same GDS and RTL
+
+The equivalence checks fail on the partitions' ``scan_in`` pins, which the
+top's stitching rewires: the synthesized netlist ties them to the
+``scan_in`` ports, and the final netlist drives each from the end of a
+share of the top's flops, or from the partition before it in the ring
+order. The checks compare macro inputs with the scan enable held low, and
+``[[inserted]]`` can name only the top's own ports, not a partition's pins.
+The chains themselves are checked by ``make top-scan``.
+
+The merged GDS holds each kit cell that the partition also uses twice,
+once from the kit's GDS and once from the partition's, because the merge
+adds the shapes of a second file to a cell of the same name. DRC and LVS
+pass with it, but the file is larger than it needs to be.
+
+
+Flat timing
+-----------
+
+Sign-off times the top with the partition's timing models, which leave out
+the paths inside the partition and hide how the top's tree meets the
+partition's own. ``make flat-timing`` (``scripts/flat_timing.tcl``) times the
+whole design flat instead: the top's final netlist and the partition's,
+linked, with the top's SPEF and the partition's own SPEF read into each of
+the eight copies (``read_spef -path``). Each corner and mode runs in a
+session of its own with the top's constraints, clocks propagated, and the
+summary fails on negative slack or on a report that is missing or can't be
+read. The SPEFs are those that the two flows write (``FLAT_TOP_SPEF``,
+``FLAT_FIELD_SPEF``), extracted with the kit's one set of RC rules.
+
+.. list-table:: Flat timing of the final layout (ps)
+   :header-rows: 1
+
+   * - Mode, corner
+     - Setup WNS
+     - Setup TNS
+     - Hold WNS
+   * - func, SS
+     - +73.9
+     - 0
+     - +24.6
+   * - func, FF
+     - +281.2
+     - 0
+     - +7.7
+   * - shift, SS
+     - +4,434
+     - 0
+     - +24.6
+   * - shift, FF
+     - +4,635
+     - 0
+     - +5.7
+
+The worst setup path is the top's group priority (73.9 ps), and the next
+ones lie inside the partitions, the level-6 longest match at 84.1 ps. The
+worst hold is the ring input into the ring entry register at FF (5.7 ps in
+shift mode, 7.7 ps in functional mode), and then a scan hop into the reset
+controller (7.8 ps). None of the ten worst hold endpoints at FF lies on a
+path between the levels.
+
+Every loaded net carries parasitics. Only the unused carry outputs of the
+partitions' half adders and the unused SRAM read bits have none.
+
+
+Drop in every partition copy
+----------------------------
+
+The drop limit of 3% at 1.25 times peak power is 2.4% at peak power, shared
+out as 0.6% inside a partition and 1.8% at the top. Each copy sits at its
+own place on the bumps, so ``make ir-instances``
+(``scripts/ir_per_instance.py``) adds the partition's own drop, from its
+sign-off run's ``ir`` report with its M6 pins as sources, to the top's drop
+at that copy's supply pin, for all eight copies and both nets. It writes a
+map of each copy (``build/pcl_top/ir_instances/g_field_N_u_field.csv``, the
+worst sum in each 5 um cell, in the top's coordinates) and a summary, and it
+fails on a sum over 2.4% or on a report that is missing or can't be read.
+The top's report gives one voltage for each supply pin of a copy.
+
+.. list-table:: Drop at peak power (% of 0.7 V), final layout
+   :header-rows: 1
+
+   * - Copy
+     - Top, VDD
+     - Sum, VDD
+     - Top, VSS
+     - Sum, VSS
+   * - ``g_field[0]``
+     - 0.74
+     - 0.97
+     - 1.13
+     - 1.33
+   * - ``g_field[1]``
+     - 0.77
+     - 1.00
+     - 1.06
+     - 1.26
+   * - ``g_field[2]``
+     - 0.81
+     - 1.04
+     - 1.03
+     - 1.24
+   * - ``g_field[3]``
+     - 0.92
+     - 1.15
+     - 1.24
+     - 1.45
+   * - ``g_field[4]``
+     - 0.71
+     - 0.94
+     - 1.08
+     - 1.28
+   * - ``g_field[5]``
+     - 0.74
+     - 0.97
+     - 1.02
+     - 1.22
+   * - ``g_field[6]``
+     - 0.77
+     - 1.00
+     - 1.00
+     - 1.21
+   * - ``g_field[7]``
+     - 0.87
+     - 1.10
+     - 1.22
+     - 1.42
+
+The partition's own drop is 0.23% on VDD and 0.21% on VSS in every copy.
+The worst sum is 1.45% (VSS of ``g_field[3]``, at the east end of the lower
+row), or 1.81% at 1.25 times peak power. The SRAM power is the specified figure and the rest comes from the
+testbench's workload.

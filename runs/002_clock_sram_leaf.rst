@@ -10,7 +10,7 @@ The repair stopped short of its margin on the node SRAM addresses:
 
 .. code-block:: text
 
-   [WARNING RSZ-0064] Unable to repair all hold checks within margin.
+   hold repair: stopped short of its margin (message in tools/log_excerpts.rst)
    g_level[6].u_level.u_sram.u_macro/addr_in[4]  217.31  217.96  0.66 (MET)
    Startpoint: g_level[5].u_level.word_payload[35]$_DFF_P_
      130.2 clock network delay  (launch)

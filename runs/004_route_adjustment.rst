@@ -8,7 +8,7 @@ The first global route, with a quarter of the tracks kept on every layer
 
 .. code-block:: text
 
-   [INFO GRT-9010] 93 gcell edges exceed the adjusted capacity by 93 tracks; all have free tracks.
+   global route: 93 gcell edges over their adjusted capacity
    violation type: Horizontal congestion
      srcs: net:match_vector[182] net:match_vector[198] net:match_vector[206] ...
      comment: capacity:6 usage:7 congestion:1

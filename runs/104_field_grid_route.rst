@@ -12,7 +12,7 @@ the bands. It overflowed by one track on two gcell edges beside band 3:
 
 .. code-block:: text
 
-   [INFO GRT-9010] 2 gcell edges exceed the adjusted capacity by 2 tracks; all have free tracks.
+   global route: 2 gcell edges over their adjusted capacity
    violation type: Horizontal congestion
      comment: capacity:7 usage:8 congestion:1
      bbox = (63.8400, 114.5700) - (64.4100, 115.1400)

@@ -11,3 +11,9 @@ run,commit,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,note
 105,5ef6bee,pcl_field,eco,84.0,0.0,14.4,0,0,1223,new grid: M5 pairs 1.0 um inside the row ends and two M6 pairs above band 3; ir 0.231/0.205% of 0.6
 106,5ef6bee,pcl_field,signoff,90.1,0.0,13.8,0,0,1223,whole sign-off: 27 passed; ir 0.231/0.205% of 0.6
 009,e7eeec7,pcl_field,placement,0.0,0.0,,,,,no negative slack; level loops 132.5 ps and result address 559.3 ps reported (B1 and B2)
+201,bb5017e,pcl_top,detailed route,,,,0,770,,built partition views: grown abstract shapes cover the pins; 7089 crosstalk buffers on global routes
+202,bb5017e,pcl_top,eco,76.0,0.0,8.6,0,0,3712,clocks on M5 to M7: worst clock gap -41 ps on global routes to -15 ps extracted
+203,bb5017e,pcl_top,signoff,83.0,0.0,9.5,0,0,3712,slack and clocks pass; test_mode slew 341.6 ps over 307.5 and two reset ports without buffers
+204,bb5017e,pcl_top,signoff,88.0,0.0,8.5,0,0,3729,whole sign-off: 22 passed; ir 2.08/2.95% of 1.8 at 69.55 mW a partition; bench unfinished
+205,90efaf3,pcl_top,signoff,76.6,0.0,7.0,0,0,3432,whole sign-off on the new partition views: 28 passed; equiv and rtl fail on 16 partition scan_in pins
+206,90efaf3,pcl_top,flat timing,73.9,0.0,5.7,,,3432,flat timing passes in both modes at SS and FF; worst drop sum 1.45% of 2.4 in g_field[3]

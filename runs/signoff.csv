@@ -14,3 +14,18 @@ pcl_field,setup_slack_ns,0.090116
 pcl_field,synth_cells,6820
 pcl_field,timed_endpoints,10970
 pcl_field,wire_length_um,157172
+pcl_top,bench_latency_cycles,23
+pcl_top,bench_lookups_mpps,1060.4
+pcl_top,cell_area_um2,3432.1
+pcl_top,core_area_um2,31593.9
+pcl_top,die_area_um2,272407
+pcl_top,excepted_endpoints,16
+pcl_top,exceptions,7
+pcl_top,hold_slack_ns,0.007017
+pcl_top,max_delays_ns,10.943
+pcl_top,period_ns,0.943
+pcl_top,power_mw,243.424
+pcl_top,setup_slack_ns,0.076598
+pcl_top,synth_cells,13147
+pcl_top,timed_endpoints,23066
+pcl_top,wire_length_um,818642

@@ -49,11 +49,34 @@ lib = { typical = "build/sram_views/fakeram_256x64.lib" }
 name = "fakeram_256x128"
 lib = { typical = "build/sram_views/fakeram_256x128.lib" }
 
+# The top is laid out with the partition's abstract blocked whole on M1 to
+# M5 and on M6 outside the reserved bands (flow/pcl_top/abstract.tcl), the
+# same pins and size
 [[macro]]
 name = "pcl_field"
-lef = "build/pcl_field/views/pcl_field.lef"
+lef = "build/pcl_top/views/pcl_field.lef"
 gds = "build/pcl_field/final/pcl_field.gds"
 lib = { slow = "build/pcl_field/views/pcl_field_ss.lib", typical = "build/pcl_field/views/pcl_field_tt.lib", fast = "build/pcl_field/views/pcl_field_ff.lib" }
+
+# Crossings in the reset controller
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_reset_control.core_reset", "u_reset_control.hold_done_q"]
+reason = "the core's reset state goes to ring_clk and the end of the ring drain goes to clk, each through its own two-flop pcl_sync, and both are levels held for many cycles of the receiving clock"
+
+[[crossing]]
+scheme = "reset"
+modes = ["func"]
+from = ["rst_n"]
+to = ["u_reset_control.u_core_pin_sync.stage1_q"]
+reason = "the core reset pin is asynchronous and enters only the two-flop pcl_sync on ring_clk, which starts the reset sequence"
+
+[[crossing]]
+scheme = "reset"
+modes = ["func"]
+from = ["ring_rst_n"]
+to = ["u_reset_control.u_ring_pin_sync.stage1_q"]
+reason = "the ring reset pin is asynchronous and enters only the two-flop pcl_sync on ring_clk"
 
 [[rebuilt]]
 committed = "signoff/pcl_top.sources.toml"

@@ -108,7 +108,7 @@ proc splice_segment {chain flops start_net target report} {
   $end setLocation $x $y
   $end setPlacementStatus PLACED
   [$end findITerm A] connect $previous
-  set previous [odb::dbNet_create $block "scan_segment_end_$chain"]
+  set previous [odb::dbNet_create $block "scan_segment_out_$chain"]
   [$end findITerm Y] connect $previous
   $target disconnect
   $target connect $previous

@@ -6,27 +6,44 @@ source $flow_dir/scan.tcl
 set top_dir [file join $flow_dir pcl_top]
 
 # Partition views
+# One timing model a corner, each written in a session of its own
 set field_master pcl_field
 set field_lef $::env(FIELD_LEF)
-set field_lib $::env(FIELD_LIB)
+set field_libs [dict create SS $::env(FIELD_LIB) FF $::env(FIELD_FAST_LIB)]
 
 # The port driver of the specification is an RVT buffer, which the
 # libraries of the flow leave out. RVT cells are never used in the design.
 set driver_lef $platform_dir/lef/asap7sc7p5t_28_R_1x_220121a.lef
-set driver_lib $platform_dir/lib/NLDM/asap7sc7p5t_INVBUF_RVT_SS_nldm_220122.lib.gz
-
-proc read_top_libraries {} {
-  read_platform
-  read_lef $::driver_lef
-  read_lef $::field_lef
-  read_liberty $::driver_lib
-  read_liberty $::field_lib
+proc driver_lib {corner} {
+  return $::platform_dir/lib/NLDM/asap7sc7p5t_INVBUF_RVT_${corner}_nldm_220122.lib.gz
 }
 
-proc load_top_stage {stage} {
-  read_top_libraries
+proc read_top_libraries {{corners SS}} {
+  read_platform $corners
+  read_lef $::driver_lef
+  read_lef $::field_lef
+  foreach corner $corners {
+    set scene [expr {[llength $corners] > 1 ? [list -corner $corner] : {}}]
+    read_liberty {*}$scene [driver_lib $corner]
+    read_liberty {*}$scene [dict get $::field_libs $corner]
+  }
+}
+
+# Repair buffers no net over or into a partition against crosstalk, which
+# no limit asks for.
+proc load_top_stage {stage {corners SS}} {
+  read_top_libraries $corners
   read_db $::results_dir/$stage.odb
+  skip_noise_repair
   read_constraints
+}
+
+# The test ports are held by case analysis in each mode, which hides their
+# nets from repair and from the limits, so repair sees them free.
+proc repair_design_with_test_nets {} {
+  unset_case_analysis [get_ports {scan_en test_mode}]
+  repair_design
+  set_case_analysis 0 [get_ports {scan_en test_mode}]
 }
 
 # Floorplan
@@ -39,9 +56,18 @@ set tap_cell TAPCELL_ASAP7_75t_L
 set tap_distance 25
 
 # Routing
+# Signals and clocks stay on M2 to M7, with M1 for pin access alone, and
+# M8 and M9 carry power only.
 set min_layer M2
 set max_layer M7
 set pin_layers {M4 M6}
+set route_hold_margin 5
+set fill_cells {}
+foreach vt {L SL} {
+  foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+    lappend fill_cells ${cell}_ASAP7_75t_$vt
+  }
+}
 
 # Power grid
 set bump_file [file join $top_dir bumps.txt]
@@ -55,6 +81,27 @@ set m9_strap_pitch 5.6
 # Placement
 set place_density 0.40
 set dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFF* DHL* DLL* ICG* *_ASAP7_75t_R}
+
+# Clock tree
+# From this step on the slow and the fast corner are timed together.
+set corners {SS FF}
+set slow_corner SS
+set fast_corner FF
+# The tree is planned with M5 wires and routed on M5 to M7, so that the
+# spine's deep leaves stay as fast as planned against the partitions.
+set clock_layer M5
+set clock_min_layer M5
+set clock_root_buffer BUFx12_ASAP7_75t_L
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+set clock_skew 25
+set scan_enable_fanout 96
+set port_buffer BUFx2_ASAP7_75t_L
+set setup_margin 10
+set hold_margin 10
+
+# ECO
+set eco_hold_margin 5
+set eco_rounds 3
 
 # Static drop estimate at the slow corner's supply
 set field_peak_mw 30.0

@@ -1,4 +1,4 @@
-# Classifier top: synthesis with the partition as a black box, floorplan, grid, placement
+# Classifier top: synthesis with the partition as a black box, layout, GDS and picture
 
 TOP_DIR = $(BUILD_DIR)/pcl_top
 TOP_SYNTH = $(TOP_DIR)/synth
@@ -6,15 +6,21 @@ TOP_LAYOUT = $(TOP_DIR)/layout
 TOP_FINAL = $(TOP_DIR)/final
 TOP_SDC = constraints/pcl_top.sdc
 
-# The partition's abstract and its slow-corner timing model
+# The partition's abstract and its timing models at the slow and fast corners
 FIELD_LEF ?= $(BUILD_DIR)/pcl_field/views/pcl_field.lef
 FIELD_LIB ?= $(BUILD_DIR)/pcl_field/views/pcl_field_ss.lib
+FIELD_FAST_LIB ?= $(BUILD_DIR)/pcl_field/views/pcl_field_ff.lib
+
+# The abstract as the top's layout reads it, blocked whole but for the
+# reserved M6 bands
+TOP_FIELD_LEF = $(TOP_DIR)/views/pcl_field.lef
 
 TOP_FLOW = flow/common.tcl flow/scan.tcl flow/pcl_top/setup.tcl flow/pcl_top/scan_chains.tcl \
-	flow/pcl_top/bump_sources.tcl flow/pcl_top/bumps.txt $(TOP_SDC) $(FIELD_LEF) $(FIELD_LIB)
+	flow/pcl_top/bump_sources.tcl flow/pcl_top/bumps.txt flow/pcl_top/balance.tcl $(TOP_SDC) $(TOP_FIELD_LEF) $(FIELD_LIB) $(FIELD_FAST_LIB)
 
 TOP_ENV = RESULTS_DIR=$(TOP_LAYOUT) FINAL_DIR=$(TOP_FINAL) DESIGN_NAME=pcl_top \
-	SDC_FILE=$(TOP_SDC) SYNTH_NETLIST=$(TOP_SYNTH)/pcl_top.v FIELD_LEF=$(FIELD_LEF) FIELD_LIB=$(FIELD_LIB)
+	SDC_FILE=$(TOP_SDC) SYNTH_NETLIST=$(TOP_SYNTH)/pcl_top.v FIELD_LEF=$(TOP_FIELD_LEF) FIELD_LIB=$(FIELD_LIB) \
+	FIELD_FAST_LIB=$(FIELD_FAST_LIB)
 
 .PHONY: top-synth top-floorplan top-pdn top-place top-clock top-route top-final top-sources
 
@@ -26,6 +32,9 @@ top-clock: $(TOP_LAYOUT)/5_clock.odb
 top-route: $(TOP_LAYOUT)/6_route.odb
 top-final: $(TOP_FINAL)/pcl_top.def
 top-sources: $(TOP_DIR)/power_sources.toml
+
+$(TOP_FIELD_LEF): $(FIELD_LEF) flow/pcl_top/abstract.tcl
+	tclsh flow/pcl_top/abstract.tcl $(FIELD_LEF) $@
 
 $(TOP_SYNTH)/key: $(RTL_FILES) tools/synth.tcl $(TOP_SDC) FORCE
 	$(call update_key,$(RTL_DIR))
@@ -73,3 +82,64 @@ $(TOP_FINAL)/pcl_top.def: $(TOP_FINAL)/key
 # Sign-off's feed points, on the M9 straps under every supply bump
 $(TOP_DIR)/power_sources.toml: $(TOP_LAYOUT)/3_pdn.odb flow/pcl_top/bump_sources.tcl flow/pcl_top/bumps.txt
 	tclsh flow/pcl_top/bump_sources.tcl flow/pcl_top/bumps.txt $(TOP_LAYOUT)/3_pdn.def $@
+
+# GDS of the final layout, with the kit's cells and the partition's own GDS.
+# The script finds every LEF by its full path.
+TOP_LEFS = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+	$(foreach vt,L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) $(abspath $(TOP_FIELD_LEF))
+
+.PHONY: top-gds top-picture
+top-gds: $(TOP_FINAL)/pcl_top.gds
+top-picture: doc/images/pcl_top_layout.png
+
+$(TOP_FINAL)/gds.key: $(TOP_FINAL)/pcl_top.def $(FIELD_FINAL)/pcl_field.gds flow/merge_gds.py FORCE
+	$(call update_key)
+
+$(TOP_FINAL)/pcl_top.gds: $(TOP_FINAL)/gds.key
+	$(PYTHON_EXE) flow/merge_gds.py --def $(TOP_FINAL)/pcl_top.def \
+		--tech $(PLATFORM_DIR)/KLayout/asap7.lyt --lef $(TOP_LEFS) --gds $(FIELD_CELL_GDS) $(FIELD_FINAL)/pcl_field.gds \
+		--out $@ > $(TOP_FINAL)/gds.log 2>&1 || { tail -20 $(TOP_FINAL)/gds.log; exit 1; }
+	@tail -1 $(TOP_FINAL)/gds.log
+
+# Layout picture for the documents
+$(TOP_DIR)/picture.key: $(TOP_FINAL)/pcl_top.def flow/pcl_top/picture.tcl FORCE
+	$(call update_key)
+
+doc/images/pcl_top_layout.png: $(TOP_DIR)/picture.key
+	@mkdir -p $(@D)
+	QT_QPA_PLATFORM=offscreen PICTURE=$@ PICTURE_WIDTH=800 $(TOP_ENV) \
+		$(OPENROAD) -no_splash -exit flow/pcl_top/picture.tcl > $(TOP_DIR)/picture.log 2>&1 \
+		|| { tail -20 $(TOP_DIR)/picture.log; exit 1; }
+
+# Flat timing: both netlists, each partition copy with the partition's own
+# parasitics, one corner and mode a session. The layout tool's read_spef
+# -path finds no instance of a linked hierarchy, so OpenSTA runs it.
+STA ?= sta
+FLAT_DIR = $(TOP_DIR)/flat
+FLAT_RUNS = func_SS func_FF shift_SS shift_FF
+FLAT_TOP_SPEF ?= $(TOP_FINAL)/pcl_top.spef
+FLAT_FIELD_SPEF ?= $(FIELD_FINAL)/pcl_field.spef
+
+.PHONY: flat-timing
+flat-timing:
+	@mkdir -p $(FLAT_DIR)
+	@for run in $(FLAT_RUNS); do \
+		rm -f $(FLAT_DIR)/$$run.rpt; \
+		FLAT_MODE=$${run%_*} FLAT_CORNER=$${run#*_} FLAT_REPORT=$(FLAT_DIR)/$$run.rpt \
+		TOP_NETLIST=$(TOP_FINAL)/pcl_top.v FIELD_NETLIST=$(FIELD_FINAL)/pcl_field.v \
+		TOP_SPEF=$(FLAT_TOP_SPEF) FIELD_SPEF=$(FLAT_FIELD_SPEF) SDC_FILE=$(TOP_SDC) \
+		$(STA) -no_splash -exit scripts/flat_timing.tcl > $(FLAT_DIR)/$$run.log 2>&1 \
+		|| echo "flat timing: $$run failed, see $(FLAT_DIR)/$$run.log"; \
+	done
+	@tclsh scripts/flat_timing.tcl summary $(foreach run,$(FLAT_RUNS),$(FLAT_DIR)/$(run).rpt) \
+		> $(FLAT_DIR)/summary.txt; status=$$?; cat $(FLAT_DIR)/summary.txt; exit $$status
+
+# Static drop of every partition copy: its own drop added to the top's at
+# its supply pins, from both levels' sign-off runs
+FIELD_IR_DIR ?= $(BUILD_DIR)/signoff/pcl_field/ir
+TOP_IR_DIR ?= $(BUILD_DIR)/signoff/pcl_top/ir
+
+.PHONY: ir-instances
+ir-instances:
+	python3 scripts/ir_per_instance.py --field-ir $(FIELD_IR_DIR) --top-ir $(TOP_IR_DIR) \
+		--top-def $(TOP_FINAL)/pcl_top.def --field-lef $(FIELD_LEF) --out $(TOP_DIR)/ir_instances
