@@ -103,16 +103,24 @@ def read_top_report(path, netlist, field_chains):
             matching = [chain for chain in field_chains.values() if chain["clock"] == clock]
             if len(matching) != 1 or not fields:
                 fail(f"chain {current} of {path}: no single partition chain on {clock}")
-            end_cell = cell_of(netlist, f"scan_segment_end_{current}")
-            if end_cell is None:
-                fail(f"the netlist has no scan_segment_end_{current}")
             own = int(header.group(3))
+            end_cell = cell_of(netlist, f"scan_segment_end_{current}")
+            if end_cell is not None:
+                end_inversions = inverts(end_cell, f"scan_segment_end_{current}")
+            else:
+                # The stitching ends each segment with an inverter after an odd
+                # number of flops and a buffer after an even one, and timing
+                # repair may remove that buffer. A missing end cell therefore
+                # leaves the segment non-inverting, which the shift measures.
+                if own % 2:
+                    fail(f"the netlist has no scan_segment_end_{current} after an odd segment")
+                end_inversions = 0
             chains[current] = {
                 "clock": clock,
                 "own": own,
                 "listed": 0,
                 "length": own + len(fields) * matching[0]["length"],
-                "inversions": own + inverts(end_cell, f"scan_segment_end_{current}")
+                "inversions": own + end_inversions
                 + len(fields) * matching[0]["inversions"],
             }
         elif flop and current is not None:
