@@ -77,7 +77,7 @@ Open:
 
 ## Use
 
-The test command, which CI runs on every landing (about 9 minutes):
+The test command, which CI runs on every landing (6 to 9 minutes on this machine):
 
     make tools-check ci
 
