@@ -32,3 +32,8 @@ name = "*"
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.030]
+
+# Outline at RTL freeze: 193.97 x 149.04 um, 1.30:1 at 50% starting utilization
+[[goal]]
+figure = "die_area_um2"
+max = 28910

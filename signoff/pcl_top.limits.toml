@@ -61,3 +61,8 @@ min = 892.9
 [[goal]]
 figure = "bench_latency_cycles"
 max = 24
+
+# Outline at RTL freeze: two rows of four partitions, 9.98 um channels, 39.96 um spine
+[[goal]]
+figure = "die_area_um2"
+max = 272410
