@@ -365,7 +365,7 @@ The figures below are from the RTL of commit 8a369ff. Both simulators run
 every run with the same stimulus and print the same counts. The Verilator
 times are the sign-off's own, from
 ``signoff run signoff/pcl_top.toml --only design,bench,coverage,mutants``, and
-the simulator's are from ``make sim-poppy``, one run at a time on four
+the simulator's are from ``make sim-four-state``, one run at a time on four
 threads. Every run passes in both.
 
 .. list-table::
@@ -534,7 +534,7 @@ Running
    * - ``sim-verilator``
      - Builds the bench in Verilator and runs every run, and
        ``random_start`` from three random starts
-   * - ``sim-poppy``
+   * - ``sim-four-state``
      - The same runs in the simulator, four-state
    * - ``sim``
      - Both

@@ -27,7 +27,7 @@ TB_PERIOD = +period_ns=0.943
 # Seeds of the random start state, in both simulators
 TB_START_SEEDS = 1 2 3
 
-.PHONY: model-check cases cases-check sim sim-verilator sim-poppy
+.PHONY: model-check cases cases-check sim sim-verilator sim-four-state
 
 model-check:
 	python3 model/pcl_model.py selfcheck
@@ -60,9 +60,9 @@ bench_report = seconds=$$(( ($$(date +%s%N) - start) / 1000000 )); \
 
 TB_START_RUNS = $(addprefix random_start_,$(TB_START_SEEDS))
 
-sim: sim-verilator sim-poppy
+sim: sim-verilator sim-four-state
 sim-verilator: $(foreach run,$(TB_RUNS) $(TB_START_RUNS),$(TB_BUILD)/verilator/$(run).pass)
-sim-poppy: $(foreach run,$(TB_RUNS) $(TB_START_RUNS),$(TB_BUILD)/poppy/$(run).pass)
+sim-four-state: $(foreach run,$(TB_RUNS) $(TB_START_RUNS),$(TB_BUILD)/four_state/$(run).pass)
 
 $(TB_BUILD)/verilator/random_start_%.pass: $(TB_BUILD)/verilator/pcl_tb FORCE
 	@start=$$(date +%s%N); \
@@ -74,12 +74,12 @@ $(TB_BUILD)/verilator/%.pass: $(TB_BUILD)/verilator/pcl_tb FORCE
 	$< $(TB_ARGS_$*) $(TB_PERIOD) > $(@:.pass=.log) 2>&1; \
 	$(call bench_report,$(@:.pass=.log))
 
-$(TB_BUILD)/poppy/random_start_%.pass: $(TB_FILES) FORCE
+$(TB_BUILD)/four_state/random_start_%.pass: $(TB_FILES) FORCE
 	@mkdir -p $(@D); start=$$(date +%s%N); \
 	$(call bench_run_random_start,$(TB_FILES),$*,$(TB_ARGS_random_start) +seed=$* $(TB_PERIOD),$(@:.pass=.log)); \
 	$(call bench_report,$(@:.pass=.log))
 
-$(TB_BUILD)/poppy/%.pass: $(TB_FILES) FORCE
+$(TB_BUILD)/four_state/%.pass: $(TB_FILES) FORCE
 	@mkdir -p $(@D); start=$$(date +%s%N); \
 	$(call bench_run,$(TB_FILES),1,$(TB_ARGS_$*) $(TB_PERIOD),$(@:.pass=.log)); \
 	$(call bench_report,$(@:.pass=.log))
