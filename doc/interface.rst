@@ -92,9 +92,9 @@ Top-level ports
      - 1 in scan shift, 0 in functional mode
    * - ``scan_in``, ``scan_out``
      - in, out
-     - 9, 9
-     - Scan chains 0 to 7 in the ``clk`` domain, chain 8 in the ``ring_clk``
-       domain
+     - 16, 16
+     - Scan chains 0 to 7 and 9 to 14 in the ``clk`` domain, chains 8 and
+       15 in the ``ring_clk`` domain
 
 Every input is sampled and every output launched on the rising edge of its
 clock. The key, result and ring ports are registered inside the top, so a
@@ -528,10 +528,37 @@ Scan and test
 ``scan_en`` and ``test_mode`` are 1 in scan shift and 0 in functional
 mode. In shift both clock ports carry the 100 MHz shift clock. While
 ``test_mode`` is 1 no SRAM is read or written, so the tables survive a scan
-test. Chains 0 to 7 hold the ``clk`` registers and chain 8 the ``ring_clk``
-registers. Scan flops in ASAP7 have an inverting output, so a chain can
-invert the shifted data; the chain lengths and inversions are listed by the
-scan insertion step.
+test.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chain
+     - Clock
+     - Flops
+     - Contents
+   * - 0 to 7
+     - ``clk``
+     - 1,242
+     - partition *i*'s ``clk`` chain
+   * - 8
+     - ``ring_clk``
+     - 832
+     - the partitions' ``ring_clk`` chains in ring order 0, 1, 2, 3, 7, 6, 5, 4
+   * - 9 to 14
+     - ``clk``
+     - 893 or 894
+     - the top's ``clk`` registers, from west to east
+   * - 15
+     - ``ring_clk``
+     - 85
+     - the top's ``ring_clk`` registers
+
+A pattern takes 1,242 shift cycles, the length of the longest chain. Scan
+flops in ASAP7 have an inverting output, and every chain ends with an
+inverter where it holds an odd number of them, so each chain passes its
+input to ``scan_out`` unchanged. The scan insertion step lists the order of
+every chain.
 
 
 Partition ports

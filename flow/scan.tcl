@@ -34,6 +34,34 @@ proc remove_unloaded_ties {} {
   }
 }
 
+# Synthesis drives a tied output port through a buffer. Once the port has
+# a chain, the buffers and ties left without a load go.
+proc remove_dead_drivers {net} {
+  while {$net ne "NULL" && ![llength [$net getBTerms]]} {
+    set loads 0
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      } else {
+        incr loads
+      }
+    }
+    if {$loads || $driver eq "" || ![regexp {^(BUF|INV|TIE)} [[$driver getMaster] getName]]} {
+      return
+    }
+    set next NULL
+    foreach iterm [$driver getITerms] {
+      if {[$iterm isInputSignal]} {
+        set next [$iterm getNet]
+      }
+    }
+    odb::dbInst_destroy $driver
+    odb::dbNet_destroy $net
+    set net $next
+  }
+}
+
 proc scan_swap {} {
   set block [ord::get_db_block]
   set db [ord::get_db]
@@ -140,46 +168,59 @@ proc output_net {inst pin} {
   return $net
 }
 
-proc scan_stitch {chains report} {
+# One chain from scan_in[index] through the flops to scan_out[index]
+proc stitch_chain {index clock flops file} {
   set block [ord::get_db_block]
+  set order [scan_order $flops 10.0]
+  set previous [[$block findBTerm "scan_in\[$index\]"] getNet]
+  set position 0
+  puts $file "chain $index clock $clock length [llength $order]"
+  foreach inst $order {
+    [$inst findITerm SI] connect $previous
+    set previous [output_net $inst QN]
+    # Each SDFH inverts, so even positions hold the complement of the bit
+    # that entered the chain.
+    puts $file "  $position [expr {$position % 2 ? "same" : "inverted"}] [$inst getName]"
+    incr position
+  }
+
+  # An odd chain gets an inverter at its end, so that every chain passes
+  # scan_in to scan_out unchanged.
+  if {[llength $order] % 2} {
+    set inverter [odb::dbInst_create $block [[ord::get_db] findMaster INVx2_ASAP7_75t_L] "scan_out_inv_$index"]
+    lassign [[lindex $order end] getLocation] x y
+    $inverter setLocation $x $y
+    $inverter setPlacementStatus PLACED
+    [$inverter findITerm A] connect $previous
+    # The net must not share the inverter's name, which a netlist can't hold.
+    set previous [odb::dbNet_create $block "scan_out_end_$index"]
+    [$inverter findITerm Y] connect $previous
+  }
+  set port [$block findBTerm "scan_out\[$index\]"]
+  set tied [$port getNet]
+  $port disconnect
+  $port connect $previous
+  remove_dead_drivers $tied
+  puts $file "end $index [expr {[llength $order] % 2 ? "with inverter" : "direct"}]"
+}
+
+# Scan flops by the clock port that reaches them
+proc scan_flops_by_clock {} {
   set domain {}
   foreach inst [insts_of_master SDF*] {
     dict lappend domain [clock_port [[$inst findITerm CLK] getNet]] $inst
   }
+  return $domain
+}
+
+proc scan_stitch {chains report} {
+  set domain [scan_flops_by_clock]
   set file [open $report w]
   foreach {index clock} $chains {
     if {![dict exists $domain $clock]} {
       error "scan: no scan flop is clocked by $clock"
     }
-    set order [scan_order [dict get $domain $clock] 10.0]
-    set previous [[$block findBTerm "scan_in\[$index\]"] getNet]
-    set position 0
-    puts $file "chain $index clock $clock length [llength $order]"
-    foreach inst $order {
-      [$inst findITerm SI] connect $previous
-      set previous [output_net $inst QN]
-      # Each SDFH inverts, so even positions hold the complement of the bit
-      # that entered the chain.
-      puts $file "  $position [expr {$position % 2 ? "same" : "inverted"}] [$inst getName]"
-      incr position
-    }
-
-    # An odd chain gets an inverter at its end, so that every chain passes
-    # scan_in to scan_out unchanged.
-    if {[llength $order] % 2} {
-      set inverter [odb::dbInst_create $block [[ord::get_db] findMaster INVx2_ASAP7_75t_L] "scan_out_inv_$index"]
-      lassign [[lindex $order end] getLocation] x y
-      $inverter setLocation $x $y
-      $inverter setPlacementStatus PLACED
-      [$inverter findITerm A] connect $previous
-      # The net must not share the inverter's name, which a netlist can't hold.
-      set previous [odb::dbNet_create $block "scan_out_end_$index"]
-      [$inverter findITerm Y] connect $previous
-    }
-    set port [$block findBTerm "scan_out\[$index\]"]
-    $port disconnect
-    $port connect $previous
-    puts $file "end $index [expr {[llength $order] % 2 ? "with inverter" : "direct"}]"
+    stitch_chain $index $clock [dict get $domain $clock] $file
   }
   close $file
   remove_unloaded_ties

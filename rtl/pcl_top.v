@@ -30,8 +30,8 @@ module pcl_top (
 
     input  wire                          scan_en,
     input  wire                          test_mode,
-    input  wire [8:0]                    scan_in,
-    output wire [8:0]                    scan_out
+    input  wire [15:0]                   scan_in,
+    output wire [15:0]                   scan_out
 );
 
     localparam RULES = `PCL_RULES;
@@ -94,7 +94,15 @@ module pcl_top (
     // Partitions
     wire [RULES-1:0] match_vector [0:7];
     wire [7:0]       match_error;
-    wire [7:0]       chain_out;
+
+    // Scan: chains 0 to 7 are the partitions' clk chains, chain 8 their
+    // ring_clk chains in ring order, and chains 9 to 15 the top's own
+    // flops, which scan insertion stitches after placement.
+    wire [8:0] ring_chain;
+
+    assign ring_chain[0] = scan_in[8];
+    assign scan_out[8] = ring_chain[8];
+    assign scan_out[15:9] = 7'b0000000;
 
     genvar p;
     generate
@@ -118,13 +126,11 @@ module pcl_top (
                 .ring_out_data  (hop_data[HOP + 1]),
                 .scan_en        (scan_en),
                 .test_mode      (test_mode),
-                .scan_in        ({scan_in[8], scan_in[p]}),
-                .scan_out       ({chain_out[p], scan_out[p]})
+                .scan_in        ({ring_chain[HOP], scan_in[p]}),
+                .scan_out       ({ring_chain[HOP + 1], scan_out[p]})
             );
         end
     endgenerate
-
-    assign scan_out[8] = chain_out[4];
 
     // Column merge: partitions k and k+4 face each other across the spine
     wire [RULES-1:0] column_vector [0:3];

@@ -96,8 +96,8 @@ module pcl_tb;
   wire [31:0] ring_out_data;
   logic scan_en;
   logic test_mode;
-  logic [8:0] scan_in;
-  wire [8:0] scan_out;
+  logic [15:0] scan_in;
+  wire [15:0] scan_out;
 
   pcl_top dut (
     .clk(clk),
@@ -1488,7 +1488,7 @@ module pcl_tb;
       ring_rst_n = next_random(TEST_STREAM) % 2 == 0;
       scan_en = next_random(TEST_STREAM) % 2 == 0;
       test_mode = next_random(TEST_STREAM) % 2 == 0;
-      scan_in = 9'(next_random(TEST_STREAM));
+      scan_in = 16'(next_random(TEST_STREAM));
       #(0.61);
     end
     drive_noise = 1'b0;

@@ -25,7 +25,7 @@ module pcl_xcheck_tb;
     wire [15:0] result_tag;
     wire ring_out_valid;
     wire [31:0] ring_out_data;
-    wire [8:0] scan_out;
+    wire [15:0] scan_out;
 
     // Half periods of 472 and 471 ps give 943 ps, where #0.4715 would round
     // to 472 ps at the 1 ps precision
@@ -55,7 +55,7 @@ module pcl_xcheck_tb;
         .ring_out_data  (ring_out_data),
         .scan_en        (1'b0),
         .test_mode      (1'b0),
-        .scan_in        (9'd0),
+        .scan_in        (16'd0),
         .scan_out       (scan_out)
     );
 

@@ -10,7 +10,7 @@ set_dont_use $dont_use
 # the scan and ring nets that the stitching follows.
 global_placement -density $place_density
 
-stitch_top_chains $field_master $results_dir/scan_chains.txt
+stitch_top_chains $field_scan_chains $top_clk_chains $top_ring_chains $results_dir/scan_chains.txt
 
 # Placement with the chains
 global_placement -incremental -timing_driven -routability_driven -density $place_density
