@@ -53,10 +53,10 @@ set ring_inputs [get_ports {ring_in_valid ring_in_data[*]}]
 set ring_outputs [get_ports {ring_out_valid ring_out_data[*]}]
 set reset_inputs [get_ports {rst_n ring_rst_n}]
 set test_inputs [get_ports {scan_en test_mode}]
-set clk_scan_inputs [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7] scan_in[9] scan_in[10] scan_in[11] scan_in[12] scan_in[13] scan_in[14]}]
-set clk_scan_outputs [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7] scan_out[9] scan_out[10] scan_out[11] scan_out[12] scan_out[13] scan_out[14]}]
-set ring_scan_inputs [get_ports {scan_in[8] scan_in[15]}]
-set ring_scan_outputs [get_ports {scan_out[8] scan_out[15]}]
+set clk_scan_inputs [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7] scan_in[10] scan_in[11] scan_in[12] scan_in[13] scan_in[14]}]
+set clk_scan_outputs [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7] scan_out[10] scan_out[11] scan_out[12] scan_out[13] scan_out[14]}]
+set ring_scan_inputs [get_ports {scan_in[8] scan_in[9] scan_in[15]}]
+set ring_scan_outputs [get_ports {scan_out[8] scan_out[9] scan_out[15]}]
 
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
 set_load 5 [all_outputs]
@@ -91,7 +91,8 @@ set_output_delay {*}$outside -max $ring_budget $ring_outputs
 set_output_delay {*}$outside -min 0 $ring_outputs
 
 # Scan
-# Chains 0 to 7 and 9 to 14 shift on clk, and chains 8 and 15 on ring_clk.
+# Chains 0 to 7 and 10 to 14 shift on clk, and chains 8, 9 and 15 on
+# ring_clk.
 # The scan enable and test mode are timed on clk, which reaches every clk
 # chain in shift mode.
 # The tester uses the chains only while shifting, so in functional mode

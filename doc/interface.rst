@@ -93,8 +93,8 @@ Top-level ports
    * - ``scan_in``, ``scan_out``
      - in, out
      - 16, 16
-     - Scan chains 0 to 7 and 9 to 14 in the ``clk`` domain, chains 8 and
-       15 in the ``ring_clk`` domain
+     - Scan chains 0 to 7 and 10 to 14 in the ``clk`` domain, chains 8, 9
+       and 15 in the ``ring_clk`` domain
 
 Every input is sampled and every output launched on the rising edge of its
 clock. The key, result and ring ports are registered inside the top, so a
@@ -539,26 +539,42 @@ test.
      - Contents
    * - 0 to 7
      - ``clk``
-     - 1,242
+     - 1,439
      - partition *i*'s ``clk`` chain
    * - 8
      - ``ring_clk``
-     - 832
-     - the partitions' ``ring_clk`` chains in ring order 0, 1, 2, 3, 7, 6, 5, 4
-   * - 9 to 14
+     - 888
+     - the ``ring_clk`` chains of partitions 0, 1, 2 and 3, in that order
+   * - 9
+     - ``ring_clk``
+     - 888
+     - the ``ring_clk`` chains of partitions 7, 6, 5 and 4, in that order
+   * - 10 to 14
      - ``clk``
-     - 893 or 894
+     - 1,072 or 1,073
      - the top's ``clk`` registers, from west to east
    * - 15
      - ``ring_clk``
      - 85
      - the top's ``ring_clk`` registers
 
-A pattern takes 1,242 shift cycles, the length of the longest chain. Scan
+A pattern takes 1,439 shift cycles, the length of the longest chain. Scan
 flops in ASAP7 have an inverting output, and every chain ends with an
 inverter where it holds an odd number of them, so each chain passes its
-input to ``scan_out`` unchanged. The scan insertion step lists the order of
-every chain.
+input to ``scan_out`` unchanged. A flop at an even position from
+``scan_in`` (counting from 0) holds the complement of the bit that entered.
+The top's scan insertion report lists the order of chains 10 to 15. Chains
+0 to 9 follow the partition's own report, which is the same for all eight
+copies and is repeated in ring order on chains 8 and 9.
+
+Capture runs with ``scan_en`` at 0 and ``test_mode`` at 1, so that the SRAMs
+stay off and keep the tables. Their read data then holds its last value,
+which a pattern generator must treat as unknown. Capture pulses come at the
+shift rate. The captured paths are the functional ones, which are timed at
+943 ps in functional mode, and only the SRAM enables see ``test_mode`` at 1.
+The ``clk`` and ``ring_clk`` domains are asynchronous to each other, so each
+capture pulses one of the two clocks, or else masks the first stages of the
+synchronizers between them.
 
 
 Partition ports

@@ -329,26 +329,33 @@ driven so that no buffer lands on the nets that the stitching follows.
 
    * - Chain
      - Clock
-     - Top flops
-     - Then
+     - Flops
+     - Stitched by
    * - 0 to 7
      - ``clk``
-     - 670 or 671
-     - partition *i*'s ``clk`` chain
-   * - 8
+     - 1,439
+     - the RTL: partition *i*'s ``clk`` chain
+   * - 8, 9
+     - ``ring_clk``
+     - 888
+     - the RTL: partitions 0 to 3, and 7 to 4, in ring order
+   * - 10 to 14
+     - ``clk``
+     - 1,072 or 1,073
+     - insertion: the top's ``clk`` flops in five slices from west to east
+   * - 15
      - ``ring_clk``
      - 85
-     - every partition's ``ring_clk`` chain, in ring order
+     - insertion: the top's ``ring_clk`` flops
 
-The top's ``clk`` flops are cut into four groups from west to east by count,
-and each group into a lower and an upper half, one share for each partition.
-The ring order (0, 1, 2, 3, 7, 6, 5, 4) is traced from the ring nets, and
-chain 8 is threaded through the partitions' ``scan_in[1]`` and
-``scan_out[1]`` in that order. Each top segment ends on an inverter after an
-odd number of flops and a buffer after an even one, so the segment passes its
-input unchanged. Its last flop never feeds a partition's data pin, because the
-partition's timing model would then see its scan input and that data input
-switch as one, and it is never a synchronizer's first stage.
+Insertion traces chains 0 to 9 from their ``scan_in`` ports through the
+partitions to their ``scan_out`` ports, and stops if the netlist wires them
+otherwise. It then takes each of chains 10 to 15 only where the netlist
+drives its ``scan_out`` from a tie cell, and removes the tie's buffer. Each
+slice is ordered in 10 um stripes walked east and west in turn, never ends
+on a synchronizer's first stage, and gets an inverter at its end after an
+odd number of flops, so that every chain passes its input unchanged. Timing
+repair may rebuild that inverter under a name of its own.
 ``scan_chains.txt`` in the layout folder lists every chain.
 
 

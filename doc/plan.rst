@@ -416,18 +416,19 @@ Scan and clock gating
 Every flop is replaced by its scan version after the floorplan and stitched by
 location after the first global placement. A partition has two chains, one
 per clock. The top's RTL wires them to its own scan ports: top chain *i* (0
-to 7) is partition *i*'s ``clk`` chain alone, and chain 8 runs through the
-eight partitions' ``ring_clk`` chains in ring order (0, 1, 2, 3, 7, 6, 5, 4).
-The top's own flops get chains 9 to 15, whose ports the RTL declares with
-``scan_out`` tied low and which scan insertion fills: six chains of ``clk``
-flops, cut by count from west to east, and one of ``ring_clk`` flops. No
-chain ends on a synchronizer's first stage. The two domains never share a
-chain, so no lockup latches are needed.
+to 7) is partition *i*'s ``clk`` chain alone, and chains 8 and 9 run through
+the partitions' ``ring_clk`` chains in ring order, partitions 0, 1, 2 and 3
+on chain 8 and partitions 7, 6, 5 and 4 on chain 9. The top's own flops get
+chains 10 to 15, whose ports the RTL declares with ``scan_out`` tied low and
+which scan insertion fills: five chains of ``clk`` flops, cut by count from
+west to east, and one of ``ring_clk`` flops. No chain ends on a
+synchronizer's first stage. The two domains never share a chain, so no
+lockup latches are needed.
 
-The longest chain sets the shift cycles of each pattern. A partition's
-``clk`` chain is the longest that the partitions allow, so the top's
-``clk`` flops are spread over as many chains as keep each of them shorter.
-Lengths of the frozen netlist:
+The longest chain sets the shift cycles of each pattern, and a partition's
+``clk`` chain can't be shortened at the top. So every other chain is kept
+below it: the ring chains are split in two, and the top's ``clk`` flops are
+spread over five chains. Lengths of the frozen netlist:
 
 .. list-table::
    :header-rows: 1
@@ -438,26 +439,25 @@ Lengths of the frozen netlist:
      - Contents
    * - 0 to 7
      - ``clk``
-     - 1,242 each
+     - 1,439 each
      - partition *i*'s ``clk`` chain
-   * - 8
+   * - 8, 9
      - ``ring_clk``
-     - 832
-     - the eight partitions' ``ring_clk`` chains of 104, in ring order
-   * - 9 to 14
+     - 888 each
+     - four partitions' ``ring_clk`` chains of 222
+   * - 10 to 14
      - ``clk``
-     - 893 or 894
+     - 1,072 or 1,073
      - the top's 5,362 ``clk`` flops
    * - 15
      - ``ring_clk``
      - 85
      - the top's ``ring_clk`` flops
 
-A pattern therefore takes 1,242 shift cycles (12.4 us at the 100 MHz shift
-clock), against 1,912 when the top's flops were threaded in front of the
-partitions' chains. Five top chains would hold the same bound, and the sixth
-keeps the top chains a quarter shorter than the partitions' for the same
-port cost. The chains use all 16 scan ports that the top allows.
+A pattern therefore takes 1,439 shift cycles (14.4 us at the 100 MHz shift
+clock), against 2,109 when the top's flops were threaded in front of the
+partitions' chains. Every one of the 16 scan ports that the top allows is
+used.
 
 Clock gates are inferred in synthesis on enables of eight registers or more
 (the ring node's captured command is the main one). Their test enable is

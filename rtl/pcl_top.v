@@ -95,14 +95,16 @@ module pcl_top (
     wire [RULES-1:0] match_vector [0:7];
     wire [7:0]       match_error;
 
-    // Scan: chains 0 to 7 are the partitions' clk chains, chain 8 their
-    // ring_clk chains in ring order, and chains 9 to 15 the top's own
-    // flops, which scan insertion stitches after placement.
-    wire [8:0] ring_chain;
+    // Scan: chains 0 to 7 are the partitions' clk chains, and chains 8 and
+    // 9 their ring_clk chains in ring order, four partitions each. Chains
+    // 10 to 15 are the top's own flops, which scan insertion stitches after
+    // placement.
+    wire [7:0] ring_scan_in;
+    wire [7:0] ring_scan_out;
 
-    assign ring_chain[0] = scan_in[8];
-    assign scan_out[8] = ring_chain[8];
-    assign scan_out[15:9] = 7'b0000000;
+    assign ring_scan_in = {ring_scan_out[6:4], scan_in[9], ring_scan_out[2:0], scan_in[8]};
+    assign scan_out[9:8] = {ring_scan_out[7], ring_scan_out[3]};
+    assign scan_out[15:10] = 6'b000000;
 
     genvar p;
     generate
@@ -126,8 +128,8 @@ module pcl_top (
                 .ring_out_data  (hop_data[HOP + 1]),
                 .scan_en        (scan_en),
                 .test_mode      (test_mode),
-                .scan_in        ({ring_chain[HOP], scan_in[p]}),
-                .scan_out       ({ring_chain[HOP + 1], scan_out[p]})
+                .scan_in        ({ring_scan_in[HOP], scan_in[p]}),
+                .scan_out       ({ring_scan_out[HOP], scan_out[p]})
             );
         end
     endgenerate

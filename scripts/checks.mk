@@ -33,7 +33,7 @@ $(SIM_CELLS)/cells.f: $(KIT_CELL_MODELS)
 	for vt in L SL; do \
 		for model in $(KIT_CELL_MODELS) $(KIT_MODEL_DIR)/empty.v; do \
 			copy=$(@D)/$$(basename $$model .v)_$$vt.v; \
-			sed "s/_ASAP7_75t_R\b/_ASAP7_75t_$$vt/g" $$model > $$copy && echo $$PWD/$$copy >> $@.new || exit 1; \
+			sed "s/_ASAP7_75t_R\b/_ASAP7_75t_$$vt/g" $$model > $$copy && realpath $$copy >> $@.new || exit 1; \
 		done; \
 	done
 	mv $@.new $@

@@ -59,77 +59,59 @@ def inverts(cell, instance):
 
 # Scan reports
 
-def read_field_report(path, netlist):
-    """Chains of a partition: clock, length and whether the chain inverts."""
+def read_report(path, netlist, field_chains=None):
+    """Chains of a level: clock, length and inversions.
+
+    A chain of the level's own flops is listed flop by flop and ends with an
+    inverter or directly. At the top, a chain that the RTL wires through the
+    partitions names them in order and takes their chains' lengths.
+    """
     chains = {}
     current = None
     for line in read_text(path).splitlines():
         header = re.match(r"chain (\d+) clock (\S+) length (\d+)$", line)
+        through = re.match(r"chain (\d+) clock (\S+) partitions (.+)$", line)
         flop = re.match(r"\s+(\d+) (inverted|same|true) (\S+)$", line)
         end = re.match(r"end (\d+) (with inverter|direct)$", line)
         if header:
             current = int(header.group(1))
             chains[current] = {"clock": header.group(2), "length": int(header.group(3)), "listed": 0}
+        elif through and field_chains is not None:
+            current = None
+            index, clock = int(through.group(1)), through.group(2)
+            fields = through.group(3).split()
+            matching = [chain for chain in field_chains.values() if chain["clock"] == clock]
+            if len(matching) != 1:
+                fail(f"chain {index} of {path}: no single partition chain on {clock}")
+            chains[index] = {
+                "clock": clock,
+                "length": len(fields) * matching[0]["length"],
+                "inversions": len(fields) * matching[0]["inversions"],
+                "partitions": fields,
+            }
         elif flop and current is not None:
             chains[current]["listed"] += 1
         elif end and int(end.group(1)) in chains:
             index = int(end.group(1))
+            # Timing repair may replace the end inverter by one of its own
+            # name, keeping the function, so a missing end inverter is
+            # left to the shift to judge. One that the report doesn't
+            # name must not appear.
+            with_inverter = end.group(2) == "with inverter"
             inverter = cell_of(netlist, f"scan_out_inv_{index}")
-            if (end.group(2) == "with inverter") != (inverter is not None):
+            if inverter is not None and not with_inverter:
                 fail(f"{path} and the netlist disagree on the end of chain {index}")
             if inverter is not None and not inverts(inverter, f"scan_out_inv_{index}"):
                 fail(f"scan_out_inv_{index} does not invert")
-            chains[index]["end_inverters"] = 1 if inverter else 0
+            chains[index]["end_inverters"] = 1 if with_inverter else 0
         elif line.strip():
             fail(f"unparsed line in {path}: {line}")
     for index, chain in chains.items():
+        if "partitions" in chain:
+            continue
         if chain["listed"] != chain["length"] or "end_inverters" not in chain:
             fail(f"chain {index} of {path} is incomplete")
         chain["inversions"] = chain["length"] + chain["end_inverters"]
-    return chains
-
-
-def read_top_report(path, netlist, field_chains):
-    """Chains of the top: its own flops, a segment end cell, then partition chains."""
-    chains = {}
-    current = None
-    for line in read_text(path).splitlines():
-        header = re.match(r"chain (\d+) clock (\S+) top (\d+) then (.+)$", line)
-        flop = re.match(r"\s+(\d+) (inverted|same|true) (\S+)$", line)
-        if header:
-            current = int(header.group(1))
-            clock = header.group(2)
-            fields = [word for word in header.group(4).split() if not word.startswith("scan_in")]
-            matching = [chain for chain in field_chains.values() if chain["clock"] == clock]
-            if len(matching) != 1 or not fields:
-                fail(f"chain {current} of {path}: no single partition chain on {clock}")
-            own = int(header.group(3))
-            end_cell = cell_of(netlist, f"scan_segment_end_{current}")
-            if end_cell is not None:
-                end_inversions = inverts(end_cell, f"scan_segment_end_{current}")
-            else:
-                # The stitching ends each segment with an inverter after an odd
-                # number of flops and a buffer after an even one, and timing
-                # repair may remove that buffer. A missing end cell therefore
-                # leaves the segment non-inverting, which the shift measures.
-                if own % 2:
-                    fail(f"the netlist has no scan_segment_end_{current} after an odd segment")
-                end_inversions = 0
-            chains[current] = {
-                "clock": clock,
-                "own": own,
-                "listed": 0,
-                "length": own + len(fields) * matching[0]["length"],
-                "inversions": own + end_inversions
-                + len(fields) * matching[0]["inversions"],
-            }
-        elif flop and current is not None:
-            chains[current]["listed"] += 1
-        elif line.strip():
-            fail(f"unparsed line in {path}: {line}")
-    for index, chain in chains.items():
-        if chain["listed"] != chain["own"]:
-            fail(f"chain {index} of {path} lists {chain['listed']} of {chain['own']} flops")
     return chains
 
 
@@ -163,11 +145,11 @@ def prepare(args):
     module, ports = top_ports(netlist)
     if args.field_netlist:
         field_netlist = read_text(args.field_netlist)
-        field_chains = read_field_report(args.field_report, field_netlist)
-        chains = read_top_report(args.report, netlist, field_chains)
+        field_chains = read_report(args.field_report, field_netlist)
+        chains = read_report(args.report, netlist, field_chains)
         netlists = [args.netlist, args.field_netlist]
     else:
-        chains = read_field_report(args.report, netlist)
+        chains = read_report(args.report, netlist)
         netlists = [args.netlist]
     if not chains or sorted(chains) != list(range(len(chains))):
         fail(f"chains of {args.report} are not numbered from 0")

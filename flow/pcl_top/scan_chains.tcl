@@ -1,9 +1,9 @@
 # Scan chains of the top
 #
 # The RTL wires the partitions' chains to the top's ports: partition p's clk
-# chain is chain p, and the ring_clk chains run in ring order as chain 8.
-# The top's own flops get the remaining chains here, six on clk in slices
-# from west to east and one on ring_clk.
+# chain is chain p, and the ring_clk chains run in ring order as chains 8
+# and 9, four partitions each. The top's own flops get the remaining chains
+# here, five on clk in slices from west to east and one on ring_clk.
 
 # The block instance that a net drives
 proc chain_load {net} {
@@ -70,6 +70,11 @@ proc stitch_top_chains {field_chains clk_chains ring_chains report_file} {
   foreach clock {clk ring_clk} {
     if {![dict exists $domain $clock]} {
       error "scan: no scan flop of the top is clocked by $clock"
+    }
+  }
+  dict for {clock flops} $domain {
+    if {$clock ni {clk ring_clk}} {
+      error "scan: [llength $flops] flops are clocked by '$clock', which no chain takes"
     }
   }
   set report [open $report_file w]

@@ -83,11 +83,11 @@ set place_density 0.40
 set dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFF* DHL* DLL* ICG* *_ASAP7_75t_R}
 
 # Scan chains
-# Chains 0 to 8 run through the partitions as the RTL wires them. The top's
-# 5,362 clk flops take six chains of about 894, under the partitions' clk
-# chains of 1,242, and its 85 ring_clk flops one.
-set field_scan_chains {0 1 2 3 4 5 6 7 8}
-set top_clk_chains {9 10 11 12 13 14}
+# Chains 0 to 9 run through the partitions as the RTL wires them. The top's
+# 5,362 clk flops take five chains of 1,072 or 1,073, under the partitions'
+# clk chains of 1,439, and its 85 ring_clk flops one.
+set field_scan_chains {0 1 2 3 4 5 6 7 8 9}
+set top_clk_chains {10 11 12 13 14}
 set top_ring_chains {15}
 
 # Clock tree
