@@ -114,3 +114,84 @@ case, and the plan carries each fix.
        longest command and the request.
      - Bench run ``core_reset``: every command in the window comes back
        refused or taken and then written
+
+Test architecture review
+------------------------
+
+Moving the top's own flops onto chains of their own changed the test
+architecture after the RTL freeze, so the change was reviewed once more,
+from the requirements and the plan, by a reviewer who had no part in it.
+The review read the first version of the change (one ring chain through all
+eight partitions and six top ``clk`` chains). S1 and S2 were also seen in the
+scan shift report of that version's layout, and the second version of the
+change fixes them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 32 30 25
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - S1
+     - high
+     - The ring chain ran through all eight partitions' ``ring_clk`` chains
+       of 222 flops, so at 1,776 flops it was the longest chain and set the
+       pattern length above the partitions' ``clk`` chains of 1,439.
+     - The ring chains are split into chains 8 and 9 of four partitions
+       each (888 flops), the top's ``clk`` flops take five chains of 1,072
+       or 1,073, and the top's ``ring_clk`` flops chain 15. A pattern takes
+       1,439 shift cycles.
+     - ``make top-scan``: 16 chains, measured lengths 1,439, 888, 1,072 or
+       1,073, and 85
+   * - S2
+     - high
+     - The plan and the interface gave chain lengths of 1,242 and 104 from a
+       stale partition scan report, against 1,439 and 222 in the frozen
+       partition (1,661 flops).
+     - The plan, the interface and the layout settings take the figures of
+       the frozen partition's scan report.
+     - The chain tables agree with the ``make top-scan`` report
+   * - S3
+     - medium
+     - The integration notes, the top's physical design document and the
+       README still described nine chains and the failing equivalence items.
+     - Rewritten to the new chains and results.
+     - The documents' chain tables agree
+   * - S4
+     - medium
+     - The two pending rows for the top's ``equiv`` and ``rtl`` items blamed
+       the sign-off command for a difference that was in the design.
+     - Both rows are removed.
+     - The top's sign-off passes ``equiv`` and ``rtl`` with an empty
+       pending list
+   * - S5
+     - medium
+     - Capture was not specified: which pin values keep the tables, how the
+       two asynchronous domains are clocked, and what the SRAM outputs hold.
+     - The interface gives the capture rules (``scan_en`` 0, ``test_mode``
+       1, one clock domain per capture, SRAM read data unknown).
+     - Interface, scan and test
+   * - S6
+     - low
+     - Nothing stopped a top flop on a clock other than ``clk`` or
+       ``ring_clk`` from being left off every chain.
+     - Insertion stops on such a flop.
+     - Scan insertion at placement; the shift lists 5,447 top flops on
+       chains 10 to 15
+   * - S7
+     - low
+     - The interface said the insertion report lists every chain's order,
+       which holds only for the top's own chains.
+     - The interface says where the order of chains 0 to 9 is listed and
+       which positions hold the complement.
+     - Interface, scan and test
+   * - S8
+     - low
+     - The ``[[inserted]]`` entry names every scan port, so equivalence also
+       skips the RTL-wired ``scan_out[0]`` to ``scan_out[9]``.
+     - The entry names the ports of chains 10 to 15 alone.
+     - The top's ``equiv`` and ``rtl`` items compare ``scan_out[0]`` to
+       ``scan_out[9]`` and pass

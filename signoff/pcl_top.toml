@@ -28,11 +28,13 @@ modes = ["shift"]
 input_pct = [0, 50]
 output_pct = [0, 50]
 
+# Chains 0 to 9 are wired in the RTL and compared. Chains 10 to 15 are the
+# top's own, which scan insertion stitches.
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
-ports = ["scan_in*", "scan_out*"]
+ports = ["scan_in[10]", "scan_out[10]", "scan_in[11]", "scan_out[11]", "scan_in[12]", "scan_out[12]", "scan_in[13]", "scan_out[13]", "scan_in[14]", "scan_out[14]", "scan_in[15]", "scan_out[15]"]
 stage = "layout"
-reason = "scan flops are swapped in after the floorplan and stitched after global placement"
+reason = "the top's own flops are swapped for scan flops after the floorplan and stitched onto chains 10 to 15 after global placement"
 
 # SRAM power
 # The SRAMs are read through copies of the kit's views whose power tables
