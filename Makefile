@@ -106,14 +106,16 @@ FIELD_LEFS = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
 	$(foreach ram,fakeram7_256x32 fakeram_256x64 fakeram_256x128,$(PLATFORM_DIR)/lef/$(ram).lef)
 FIELD_CELL_GDS = $(foreach vt,L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 
-$(FIELD_FINAL)/gds.key: $(FIELD_FINAL)/pcl_field.def flow/merge_gds.py FORCE
+$(FIELD_FINAL)/gds.key: $(FIELD_FINAL)/pcl_field.def flow/merge_gds.py scripts/check_gds.py FORCE
 	$(call update_key)
 
 $(FIELD_FINAL)/pcl_field.gds: $(FIELD_FINAL)/gds.key
 	$(PYTHON_EXE) flow/merge_gds.py --def $(FIELD_FINAL)/pcl_field.def \
 		--tech $(PLATFORM_DIR)/KLayout/asap7.lyt --lef $(FIELD_LEFS) --gds $(FIELD_CELL_GDS) \
 		--allow-empty '^fakeram' --out $@ > $(FIELD_FINAL)/gds.log 2>&1 || { tail -20 $(FIELD_FINAL)/gds.log; exit 1; }
-	@tail -1 $(FIELD_FINAL)/gds.log
+	$(PYTHON_EXE) scripts/check_gds.py $@ --kit $(FIELD_CELL_GDS) --allow-empty '^fakeram' \
+		>> $(FIELD_FINAL)/gds.log 2>&1 || { tail -1 $(FIELD_FINAL)/gds.log; exit 1; }
+	@tail -2 $(FIELD_FINAL)/gds.log
 
 # Hand-off views for the top: the abstract and one Liberty view a corner,
 # each written in a session of its own

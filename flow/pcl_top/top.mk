@@ -92,14 +92,16 @@ TOP_LEFS = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
 top-gds: $(TOP_FINAL)/pcl_top.gds
 top-picture: doc/images/pcl_top_layout.png
 
-$(TOP_FINAL)/gds.key: $(TOP_FINAL)/pcl_top.def $(FIELD_FINAL)/pcl_field.gds flow/merge_gds.py FORCE
+$(TOP_FINAL)/gds.key: $(TOP_FINAL)/pcl_top.def $(FIELD_FINAL)/pcl_field.gds flow/merge_gds.py scripts/check_gds.py FORCE
 	$(call update_key)
 
 $(TOP_FINAL)/pcl_top.gds: $(TOP_FINAL)/gds.key
 	$(PYTHON_EXE) flow/merge_gds.py --def $(TOP_FINAL)/pcl_top.def \
 		--tech $(PLATFORM_DIR)/KLayout/asap7.lyt --lef $(TOP_LEFS) --gds $(FIELD_CELL_GDS) $(FIELD_FINAL)/pcl_field.gds \
 		--out $@ > $(TOP_FINAL)/gds.log 2>&1 || { tail -20 $(TOP_FINAL)/gds.log; exit 1; }
-	@tail -1 $(TOP_FINAL)/gds.log
+	$(PYTHON_EXE) scripts/check_gds.py $@ --kit $(FIELD_CELL_GDS) --allow-empty '^fakeram' \
+		>> $(TOP_FINAL)/gds.log 2>&1 || { tail -1 $(TOP_FINAL)/gds.log; exit 1; }
+	@tail -2 $(TOP_FINAL)/gds.log
 
 # Layout picture for the documents
 $(TOP_DIR)/picture.key: $(TOP_FINAL)/pcl_top.def flow/pcl_top/picture.tcl FORCE
