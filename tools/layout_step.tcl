@@ -7,10 +7,17 @@
 #             only makes it tighter
 #   STA-3793  the top ties each partition's part_id pins to constants, which
 #             the partition's timing model flags
+#   ORD-2011  in a view check only (LAYOUT_VIEW_CHECK): the kit's fill, decap
+#             and tap cells have no Liberty, which linking a netlist reports;
+#             the check fails by itself on such a master with a signal pin
+set allowed {STA-1556 DRT-9890 LPN-0006 STA-3793}
+if {[info exists ::env(LAYOUT_VIEW_CHECK)]} {
+  lappend allowed ORD-2011
+}
 if {$::env(LAYOUT_CHECKS) ne ""} {
-  check_run -allow {STA-1556 DRT-9890 LPN-0006 STA-3793} $::env(LAYOUT_CHECKS)
+  check_run -allow $allowed $::env(LAYOUT_CHECKS)
 } else {
-  check_run -allow {STA-1556 DRT-9890 LPN-0006 STA-3793}
+  check_run -allow $allowed
 }
 # Crosstalk repair
 # laypnr's repair buffers every net into or over a hardened block against
