@@ -218,3 +218,4 @@ ci: lint bench-check ci-flow field-equiv field-early top-early
 include scripts/checks.mk
 include tb/sim.mk
 include scripts/signoff.mk
+include scripts/handoff.mk

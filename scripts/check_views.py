@@ -1,0 +1,189 @@
+"""Read-back of the hand-off views, and the slack table at the partition pins
+
+    check_views.py check HANDOFF_DIR CHECK_DIR
+    check_views.py compare PORTS_DIR OUTPUT
+"""
+
+import json
+import re
+import sys
+from pathlib import Path
+
+LEVELS = ("pcl_field", "pcl_top")
+CORNERS = ("SS", "TT", "FF")
+MODES = ("func", "shift")
+
+# A GDS may reach past its abstract's outline by the cells' own overhang
+# (23 nm of the kit's rows), never by more than this
+GDS_OVERHANG_UM = 0.1
+
+
+def level_views(level):
+    views = ["README.txt", f"{level}.gds", f"{level}.lef", f"{level}.v", f"{level}_pg.v", f"{level}.spef"]
+    views += [f"{level}_{corner.lower()}.lib" for corner in CORNERS]
+    views += [f"{level}_{mode}.sdc" for mode in MODES]
+    if level == "pcl_top":
+        views += ["liberty_vs_flat.txt"]
+    return views
+
+
+def lef_size(path):
+    match = re.search(r"^\s*SIZE\s+([\d.]+)\s+BY\s+([\d.]+)\s*;", path.read_text(), re.M)
+    if not match:
+        raise ValueError(f"no SIZE in {path}")
+    return float(match.group(1)), float(match.group(2))
+
+
+def check_gds(level, folder):
+    import klayout.db as db
+
+    layout = db.Layout()
+    layout.read(str(folder / f"{level}.gds"))
+    tops = [cell.name for cell in layout.top_cells()]
+    if tops != [level]:
+        return False, f"top cells {tops}, not [{level}]"
+    box = layout.top_cells()[0].dbbox()
+    width, height = lef_size(folder / f"{level}.lef")
+    reach = max(-box.left, -box.bottom, box.right - width, box.top - height)
+    outline = (box.left <= 0 and box.bottom <= 0 and box.right >= width and box.top >= height)
+    text = (f"top cell {level} alone, {layout.cells()} cells, box ({box.left:.3f} {box.bottom:.3f})"
+            f" to ({box.right:.3f} {box.top:.3f}) um against the abstract's {width:.3f} x {height:.3f}")
+    return outline and reach <= GDS_OVERHANG_UM, text
+
+
+def check(handoff, results):
+    failures = []
+
+    def report(passed, what, text):
+        print(f"{'pass' if passed else 'FAIL'}  {what}: {text}")
+        if not passed:
+            failures.append(what)
+
+    for level in LEVELS:
+        folder = handoff / level
+        missing = [name for name in level_views(level)
+                   if not (folder / name).is_file() or (folder / name).stat().st_size == 0]
+        report(not missing, f"{level} files", f"missing or empty: {', '.join(missing)}" if missing
+               else f"all {len(level_views(level))} present")
+        if missing:
+            continue
+        header = (folder / f"{level}.spef").read_text(errors="replace")[:2000]
+        design = re.search(r'^\*DESIGN\s+"([^"]+)"', header, re.M)
+        report(bool(design) and design.group(1) == level, f"{level}.spef",
+               f"design {design.group(1) if design else 'not named'}")
+        try:
+            passed, text = check_gds(level, folder)
+        except Exception as error:
+            passed, text = False, f"unread: {error}"
+        report(passed, f"{level}.gds", text)
+
+    supply = handoff / "pcl_top" / "supply"
+    names = [path.name for path in (supply / "ir").glob("g_field_*")] if supply.is_dir() else []
+    copies = {match.group(1) for match in (re.match(r"g_field_(\d+)_", name) for name in names) if match}
+    report(len(copies) == 8, "pcl_top supply", f"drop maps of {len(copies)} of 8 partition copies")
+
+    # A session passes when its script ran to the end and the layout tool's
+    # own checks found nothing dropped or guessed. Missed setup or hold is the
+    # design's, not the views', and is listed as open.
+    open_timing = []
+    sessions = [f"top_{corner}" for corner in CORNERS] + ["field"] + [f"supply_{level}" for level in LEVELS]
+    for session in sessions:
+        record_path = results / f"{session}.json"
+        result_path = results / f"{session}.txt"
+        lines = [line for line in result_path.read_text().split("\n") if line] if result_path.is_file() else []
+        record = json.loads(record_path.read_text()) if record_path.is_file() else {"end": "no run record"}
+        failed = [item for item in record.get("checks", []) if item.get("state") == "fail"]
+        timing_only = record["end"] == "fail" and failed and all(item["name"] in ("setup", "hold") for item in failed)
+        passed = bool(lines) and (record["end"] == "pass" or timing_only)
+        end = record["end"] + (" on timing alone" if timing_only else "")
+        report(passed, f"read-back {session}", f"run {end}, see {results / session}.log")
+        for line in lines:
+            print(f"      {line}")
+        if timing_only:
+            for item in failed:
+                open_timing.append(f"{session} {item['name']}: {item.get('detail', '')}")
+                print(f"open  {session} {item['name']}: {item.get('detail', '')}")
+
+    verdict = f"FAIL ({', '.join(failures)})" if failures else "pass"
+    if open_timing:
+        verdict += f", with {len(open_timing)} timing misses open"
+    print(f"handoff check: {verdict}")
+    return 1 if failures else 0
+
+
+def compare(ports, output):
+    pattern = re.compile(r"^ports (model|flat) (\w+) (setup|hold) in (\S+) out (\S+)$", re.M)
+    path_pattern = re.compile(r"^path (model|flat) (\w+) (setup|hold) (in|out) (\S+) (\S+)$", re.M)
+    slacks = {}
+    paths = {}
+    for corner in ("SS", "FF"):
+        for timing in ("model", "flat"):
+            path = ports / f"{timing}_{corner}.txt"
+            text = path.read_text() if path.is_file() else ""
+            found = pattern.findall(text)
+            ends = path_pattern.findall(text)
+            if len(found) != 2 or len(ends) != 4:
+                print(f"compare: {path} is missing or unread")
+                return 1
+            for _, _, check_name, into, out in found:
+                slacks[(corner, check_name, "into", timing)] = float(into)
+                slacks[(corner, check_name, "out of", timing)] = float(out)
+            for _, _, check_name, direction, start, end in ends:
+                paths[(corner, check_name, "into" if direction == "in" else "out of", timing)] = (start, end)
+
+    rows = [("Corner", "Check", "Paths", "Liberty (ps)", "Flat (ps)", "Flat - Liberty (ps)")]
+    worst = []
+    for corner in ("SS", "FF"):
+        for check_name in ("setup", "hold"):
+            for direction in ("into", "out of"):
+                key = (corner, check_name, direction)
+                model = slacks[key + ("model",)]
+                flat = slacks[key + ("flat",)]
+                rows.append((corner, check_name, f"{direction} the partitions", f"{model:.1f}", f"{flat:.1f}",
+                             f"{flat - model:+.1f}"))
+                model_ends = paths[key + ("model",)]
+                flat_ends = paths[key + ("flat",)]
+                # The same path has the same start into a partition and the
+                # same end out of one.
+                same = model_ends[0] == flat_ends[0] if direction == "into" else model_ends[1] == flat_ends[1]
+                worst.append(f"{corner} {check_name} {direction}: {flat_ends[0]} to {flat_ends[1]}")
+                if not same:
+                    worst.append(f"    on the model: {model_ends[0]} to {model_ends[1]}")
+    widths = [max(len(row[column]) for row in rows) for column in range(len(rows[0]))]
+
+    def line(row):
+        return "| " + " | ".join(cell.ljust(width) for cell, width in zip(row, widths)) + " |"
+
+    text = [
+        "Slack at the pcl_field pins of pcl_top, mode func",
+        "",
+        "Worst slack of the paths that cross the partition pins other than the",
+        "clocks, over all eight copies. The Liberty column times pcl_top.v on",
+        "pcl_field's model of the corner, where a path into a partition ends at",
+        "its pin. The flat column times both netlists with every copy in full,",
+        "as make flat-timing does, so the same paths run on to the registers",
+        "inside. Both read the parasitics of this hand-off in OpenSTA.",
+        "",
+        line(rows[0]),
+        "|" + "|".join("-" * (width + 2) for width in widths) + "|",
+    ] + [line(row) for row in rows[1:]] + [
+        "",
+        "The worst paths, flat. The model's is the same path where no other is",
+        "named.",
+        "",
+    ] + worst
+    Path(output).write_text("\n".join(text) + "\n")
+    return 0
+
+
+def main(arguments):
+    if len(arguments) == 3 and arguments[0] == "check":
+        return check(Path(arguments[1]), Path(arguments[2]))
+    if len(arguments) == 3 and arguments[0] == "compare":
+        return compare(Path(arguments[1]), Path(arguments[2]))
+    print(__doc__)
+    return 2
+
+
+if __name__ == "__main__":
+    sys.exit(main(sys.argv[1:]))
