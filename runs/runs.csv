@@ -17,3 +17,6 @@ run,commit,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,note
 204,bb5017e,pcl_top,signoff,88.0,0.0,8.5,0,0,3729,whole sign-off: 22 passed; ir 2.08/2.95% of 1.8 at 69.55 mW a partition; bench unfinished
 205,90efaf3,pcl_top,signoff,76.6,0.0,7.0,0,0,3432,whole sign-off on the new partition views: 28 passed; equiv and rtl fail on 16 partition scan_in pins
 206,90efaf3,pcl_top,flat timing,73.9,0.0,5.7,,,3432,flat timing passes in both modes at SS and FF; worst drop sum 1.45% of 2.4 in g_field[3]
+207,a221bae,pcl_top,eco,54.9,0.0,8.5,0,0,,top chains of its own: equiv and rtl pass; chain 8 through all ring chains longest at 1776
+208,843f62c,pcl_top,eco,78.5,0.0,6.8,0,0,,ring chains split in two: longest chain 1439; equiv and rtl compare scan_out[0] to [9]
+209,90efaf3,pcl_top,signoff ir,,,,,,,one feed point a bump: top 2.01/2.20% of 1.8; worst copy 1.85% of 2.4
