@@ -218,4 +218,5 @@ ci: lint bench-check ci-flow field-equiv field-early top-early
 include scripts/checks.mk
 include tb/sim.mk
 include scripts/signoff.mk
+include scripts/exceptions.mk
 include scripts/handoff.mk

@@ -132,6 +132,9 @@ set_false_path -hold -from $reset_inputs
 # hold_done crosses from ring_clk into clk and the core reset state crosses
 # back, each through pcl_sync. We bound both directions to one period of
 # the faster clock and drop hold, which has no meaning between the two.
+# In flat timing the same four lines also cover every partition's own
+# crossings, the request and acknowledge synchronizers and the held
+# command words, for the reasons given in the partition's constraints.
 set_max_delay -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks clk] $crossing_bound
 # Asynchronous clocks: no hold relation, the bound above stays.
 set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks clk]

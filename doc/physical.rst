@@ -390,6 +390,117 @@ returns through ``pcl_sync``, so only the skew of its bits against the
 request matters.
 
 
+Timing exceptions
+-----------------
+
+The partition's only timing exceptions are the four lines under "Crossings"
+in ``constraints/pcl_field.sdc``. In each direction between ``clk`` and
+``ring_clk`` a ``set_max_delay -ignore_clock_latency`` bounds the paths to
+the faster period, and a ``set_false_path -hold`` drops their hold checks.
+The two lines of a direction cover the same endpoints.
+
+Two mechanisms make these paths safe. The request and the acknowledge of
+the table-write handshake each enter the other clock through ``pcl_sync``,
+whose first stage (``stage1_q``) has a whole cycle to settle before the
+second stage takes it. The other paths start at the ring node's held command
+(``command_memory``, ``command_address``, ``command_data`` and
+``command_masked``). The node writes the last of these words one ring cycle
+before ``request`` rises, and takes no new command while the request or the
+synchronized acknowledge is up. The write scheduler acts on the command only
+once the synchronized request is up, two ``clk`` edges after it arrives, and
+by then every path from the held words has settled. The memory select reaches
+the SRAMs' write and chip enables, the address select and the
+``acknowledge`` register only through ``pending``, which is low until the
+request is seen.
+
+The testbench checks the hold. ``pcl_held_command_check`` in
+``tb/pcl_tb.sv`` is bound into every ``pcl_ring_node`` and fails the run when
+a command word moves while ``request`` is up, sampled at every edge of both
+clocks from the node's first ring reset on. It runs in every bench run in
+both simulators, and it failed a run on a ring node that let a passing header
+overwrite the held address. It is bound to the RTL module, so a gate-level
+run of the bench, where that module is flattened away, leaves it out.
+
+``make exception-endpoints`` (``scripts/exception_endpoints.tcl``) finds the
+endpoints that each exception covers, with the exceptions left out of the
+timing so that each is traced on its own, and compares them with the
+endpoints that the exception is written for, listed in
+``scripts/exception_endpoints.txt``. It fails on an endpoint outside the
+list, on an exception that covers nothing, on an exception or a list entry
+without its counterpart, and on an input it can't read. It writes a table
+and the full endpoint list of each level and mode under
+``build/exceptions``. The counts below are from the frozen partition's final
+netlist and SPEF (``build/pcl_field/final``) at the slow corner, and every
+endpoint is on the list.
+
+.. list-table:: Endpoints covered by the crossing exceptions
+   :header-rows: 1
+
+   * - Endpoint
+     - ``ring_clk`` to ``clk``, func
+     - ``ring_clk`` to ``clk``, shift
+     - ``clk`` to ``ring_clk``, func and shift
+     - Made safe by
+   * - ``u_request_sync`` first stage
+     - 1
+     - 1
+     - 0
+     - ``pcl_sync``
+   * - SRAM write data (``wd_in``)
+     - 1,216
+     - 1,216
+     - 0
+     - held command
+   * - SRAM address (``addr_in``)
+     - 112
+     - 0
+     - 0
+     - held command
+   * - SRAM write enable (``we_in``)
+     - 14
+     - 0
+     - 0
+     - held command
+   * - SRAM chip enable (``ce_in``)
+     - 14
+     - 0
+     - 0
+     - held command
+   * - ``acknowledge`` register
+     - 1
+     - 0
+     - 0
+     - held command
+   * - ``u_acknowledge_sync`` first stage
+     - 0
+     - 0
+     - 1
+     - ``pcl_sync``
+   * - **All**
+     - **1,358**
+     - **1,217**
+     - **1**
+     -
+
+The 14 SRAMs are the root, the six levels, the result array and the six
+rule SRAMs, so the write data pins number 32 + 6 x 64 + 32 + 6 x 128. In
+shift mode ``test_mode`` holds every write enable low, which fixes the
+enables, the address select and the ``acknowledge`` register, so only the
+synchronizers and the write data remain. Counting the bound and the dropped
+hold separately, both modes give 5,154 endpoints, the figure of excepted
+endpoints in the partition's sign-off report.
+
+The kit's clock gates put a condition on ``ENA`` and ``SE`` on their falling
+arc from ``CLK`` to ``GCLK``. Once shift mode holds ``SE`` at 1, the timer
+takes the condition as met and drops the unconditional arc, which also
+carries the rising edge, so the 141 held-command registers behind the gates
+would launch nothing. The script therefore reads copies of the sequential
+libraries without that condition (``scripts/kit_libraries.tcl``), as
+sign-off does. Flat timing reads the same copies, and before it did, it left
+those registers untimed in shift mode. The TT and FF corners were not
+counted.
+
+
 Scan
 ----
 

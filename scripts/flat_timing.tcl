@@ -34,23 +34,12 @@ if {[info exists argv0] && [lindex $argv 0] eq "summary"} {
 
 set corner $::env(FLAT_CORNER)
 set platform_dir $::env(PLATFORM_DIR)
-set srams {fakeram7_256x32 fakeram_256x64 fakeram_256x128}
 
 # Libraries of the corner. Fill, decap and tap cells have no timing view
-# and stay black boxes.
-foreach vt {L SL} {
-  foreach group [list INVBUF_${vt}VT_${corner}_nldm_220122.lib.gz SIMPLE_${vt}VT_${corner}_nldm_211120.lib.gz \
-                   AO_${vt}VT_${corner}_nldm_211120.lib.gz OA_${vt}VT_${corner}_nldm_211120.lib.gz \
-                   SEQ_${vt}VT_${corner}_nldm_220123.lib] {
-    read_liberty $platform_dir/lib/NLDM/asap7sc7p5t_$group
-  }
-}
-read_liberty $platform_dir/lib/NLDM/asap7sc7p5t_INVBUF_RVT_${corner}_nldm_220122.lib.gz
-# The SRAMs have a typical view alone, which serves every corner with the
-# derates that the constraints give it.
-foreach ram $srams {
-  read_liberty $platform_dir/lib/NLDM/$ram.lib
-}
+# and stay black boxes. The SRAMs have a typical view alone, which serves
+# every corner with the derates that the constraints give it.
+source [file join [file dirname [info script]] kit_libraries.tcl]
+read_kit_libraries $platform_dir $corner [file join [file dirname $::env(FLAT_REPORT)] liberty_$corner]
 
 # Both netlists, linked flat
 read_verilog $::env(TOP_NETLIST)

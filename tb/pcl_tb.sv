@@ -1648,3 +1648,42 @@ module pcl_tb;
   end
 
 endmodule
+
+// Held ring command
+// The write scheduler reads the command words of its ring node in clk while
+// request is up, on paths that the constraints bound instead of timing, so
+// the words must not move until request falls. We sample at every edge of
+// both clocks. The check is bound into pcl_ring_node, which exists only in
+// the RTL, so the bench still builds on a netlist, where it is left out.
+module pcl_held_command_check (
+  input wire clk,
+  input wire ring_clk,
+  input wire reset,
+  input wire request,
+  input wire [140:0] command
+);
+
+  logic [140:0] held;
+  // A random start can leave a capture running, so the check starts at the
+  // node's first ring reset.
+  bit armed = 1'b0;
+
+  always @(posedge clk or posedge ring_clk) begin
+    if (armed && request === 1'b1 && command !== held)
+      pcl_tb.fail($sformatf("%m: command moved while request was up (memory %h to %h, address %h to %h, masked %b to %b, data %0s)",
+                            held[140:137], command[140:137], held[136:129], command[136:129], held[128], command[128],
+                            held[127:0] === command[127:0] ? "held" : "moved"));
+    held = command;
+    if (reset === 1'b1)
+      armed = 1'b1;
+  end
+
+endmodule
+
+bind pcl_ring_node pcl_held_command_check u_held_command_check (
+  .clk      (pcl_tb.clk),
+  .ring_clk (ring_clk),
+  .reset    (reset_q),
+  .request  (request),
+  .command  ({command_memory, command_address, command_masked, command_data})
+);

@@ -114,7 +114,7 @@ doc/images/pcl_top_layout.png: $(TOP_DIR)/picture.key
 		|| { tail -20 $(TOP_DIR)/picture.log; exit 1; }
 
 # Flat timing: both netlists, each partition copy with the partition's own
-# parasitics, one corner and mode a session. The layout tool's read_spef
+# parasitics, one corner and mode a session, the four side by side. The layout tool's read_spef
 # -path finds no instance of a linked hierarchy, so OpenSTA runs it.
 STA ?= sta
 FLAT_DIR = $(TOP_DIR)/flat
@@ -127,12 +127,12 @@ flat-timing:
 	@mkdir -p $(FLAT_DIR)
 	@for run in $(FLAT_RUNS); do \
 		rm -f $(FLAT_DIR)/$$run.rpt; \
-		FLAT_MODE=$${run%_*} FLAT_CORNER=$${run#*_} FLAT_REPORT=$(FLAT_DIR)/$$run.rpt \
+		( FLAT_MODE=$${run%_*} FLAT_CORNER=$${run#*_} FLAT_REPORT=$(FLAT_DIR)/$$run.rpt \
 		TOP_NETLIST=$(TOP_FINAL)/pcl_top.v FIELD_NETLIST=$(FIELD_FINAL)/pcl_field.v \
 		TOP_SPEF=$(FLAT_TOP_SPEF) FIELD_SPEF=$(FLAT_FIELD_SPEF) SDC_FILE=$(TOP_SDC) \
 		$(STA) -no_splash -exit scripts/flat_timing.tcl > $(FLAT_DIR)/$$run.log 2>&1 \
-		|| echo "flat timing: $$run failed, see $(FLAT_DIR)/$$run.log"; \
-	done
+		|| echo "flat timing: $$run failed, see $(FLAT_DIR)/$$run.log" ) & \
+	done; wait
 	@tclsh scripts/flat_timing.tcl summary $(foreach run,$(FLAT_RUNS),$(FLAT_DIR)/$(run).rpt) \
 		> $(FLAT_DIR)/summary.txt; status=$$?; cat $(FLAT_DIR)/summary.txt; exit $$status
 
