@@ -358,6 +358,21 @@ that meets ``ring_hold`` must come back refused, and every command that comes
 back taken must show up in the tables.
 
 
+Held command
+------------
+
+The write path between the clocks rests on the ring node's held command
+(memory, address, data and mask) staying put while ``request`` is up, which
+is what lets the partition's constraints bound those paths in place of
+timing them as one clock. ``pcl_held_command_check``, bound into every
+``pcl_ring_node``, samples the held words at every edge of both clocks from
+the node's first ring reset on and fails the run when one moves while the
+request is up. It runs in every bench run in both simulators. A scratch copy
+of the ring node that let a passing header overwrite the held address failed
+``directed`` in both. The check is bound to the RTL module, so the bench's
+gate-level runs, where that module is flattened away, leave it out.
+
+
 Results
 -------
 
