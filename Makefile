@@ -213,7 +213,7 @@ bench-check-field: sram-views
 bench-check-top: sram-views
 	$(SIGNOFF) run signoff/pcl_top.toml --only $(BENCH_CHECKS) --out $(CHECK_DIR)/top_bench
 
-ci: lint bench-check ci-flow field-equiv field-early top-early
+ci: lint bench-check node-check ci-flow field-equiv field-early top-early
 
 include scripts/checks.mk
 include tb/sim.mk

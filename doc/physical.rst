@@ -413,13 +413,11 @@ the SRAMs' write and chip enables, the address select and the
 ``acknowledge`` register only through ``pending``, which is low until the
 request is seen.
 
-The testbench checks the hold. ``pcl_held_command_check`` in
-``tb/pcl_tb.sv`` is bound into every ``pcl_ring_node`` and fails the run when
-a command word moves while ``request`` is up, sampled at every edge of both
-clocks from the node's first ring reset on. It runs in every bench run in
-both simulators, and it failed a run on a ring node that let a passing header
-overwrite the held address. It is bound to the RTL module, so a gate-level
-run of the bench, where that module is flattened away, leaves it out.
+A unit testbench checks the hold (``make node-check``). It drives one ring
+node with random commands, holds and ring resets, answers its requests from
+a ``clk`` side, and fails when a command word moves while the request or the
+acknowledge is up, sampled at every edge of both clocks. It failed on a
+ring node that let a passing header overwrite the held address.
 
 ``make exception-endpoints`` (``scripts/exception_endpoints.tcl``) finds the
 endpoints that each exception covers, with the exceptions left out of the

@@ -362,15 +362,20 @@ Held command
 ------------
 
 The write path between the clocks rests on the ring node's held command
-(memory, address, data and mask) staying put while ``request`` is up, which
-is what lets the partition's constraints bound those paths in place of
-timing them as one clock. ``pcl_held_command_check``, bound into every
-``pcl_ring_node``, samples the held words at every edge of both clocks from
-the node's first ring reset on and fails the run when one moves while the
-request is up. It runs in every bench run in both simulators. A scratch copy
-of the ring node that let a passing header overwrite the held address failed
-``directed`` in both. The check is bound to the RTL module, so the bench's
-gate-level runs, where that module is flattened away, leave it out.
+(memory, address, data and mask) staying put while the core may read it,
+which is what lets the partition's constraints bound those paths in place of
+timing them as one clock. ``tb/pcl_ring_node_tb.sv`` checks that on the node
+alone, at its ports, because sign-off does not let the top-level bench
+reach inside the design. It sends 20,000 ring cycles of random commands to
+every partition, with taken and illegal headers, ring holds and ring resets,
+and answers each request from a ``clk`` side after a random delay. At every
+edge of both clocks the held command must not move while the request or the
+acknowledge is up, and the run must see at least 100 requests and 100
+headers passing while a command is held. ``make node-check`` runs it in
+Verilator and in the four-state simulator (1,533 and 1,568 requests, 1,113
+and 1,326 such headers; the two order the clocks' edges differently). A
+copy of the node that let a passing header overwrite the held address fails
+it in both.
 
 
 Results
@@ -553,6 +558,8 @@ Running
      - The same runs in the simulator, four-state
    * - ``sim``
      - Both
+   * - ``node-check``
+     - The ring node's held command, in both simulators
 
 Each run leaves its log under ``build/tb/``. The bench runs in Verilator
 with ``--binary --timing``, as sign-off runs it, and uses no DPI and writes

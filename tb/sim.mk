@@ -27,7 +27,7 @@ TB_PERIOD = +period_ns=0.943
 # Seeds of the random start state, in both simulators
 TB_START_SEEDS = 1 2 3
 
-.PHONY: model-check cases cases-check sim sim-verilator sim-four-state
+.PHONY: model-check cases cases-check sim sim-verilator sim-four-state node-check
 
 model-check:
 	python3 model/pcl_model.py selfcheck
@@ -83,3 +83,22 @@ $(TB_BUILD)/four_state/%.pass: $(TB_FILES) FORCE
 	@mkdir -p $(@D); start=$$(date +%s%N); \
 	$(call bench_run,$(TB_FILES),1,$(TB_ARGS_$*) $(TB_PERIOD),$(@:.pass=.log)); \
 	$(call bench_report,$(@:.pass=.log))
+
+# Held command of the ring node, in both simulators. The unit bench drives
+# the node's ports alone, so the top-level bench stays outside the design.
+NODE_SOURCES = rtl/pcl_sync.v rtl/pcl_ring_node.v tb/pcl_ring_node_tb.sv
+NODE_BUILD = $(TB_BUILD)/node
+node_passed = grep -q '^NODE PASS' $(1) && ! grep -q 'NODE FAIL' $(1) \
+	|| { grep -m5 'NODE FAIL' $(1); echo "node check failed, see $(1)"; exit 1; }
+
+node-check: $(NODE_SOURCES) rtl/pcl_config.vh
+	rm -rf $(NODE_BUILD) && mkdir -p $(NODE_BUILD)
+	$(VERILATOR) --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Irtl \
+		--top-module pcl_ring_node_tb -Mdir $(NODE_BUILD)/verilator -o node $(NODE_SOURCES) \
+		> $(NODE_BUILD)/build.log 2>&1 || { tail -30 $(NODE_BUILD)/build.log; exit 1; }
+	$(NODE_BUILD)/verilator/node > $(NODE_BUILD)/verilator.log 2>&1 || true
+	@$(call node_passed,$(NODE_BUILD)/verilator.log)
+	printf '%s\n' +incdir+rtl $(NODE_SOURCES) > $(NODE_BUILD)/files.f
+	$(call simulate_rtl,$(NODE_BUILD)/files.f,pcl_ring_node_tb,$(NODE_BUILD)/four_state.log,120)
+	@$(call node_passed,$(NODE_BUILD)/four_state.log)
+	@grep -h '^NODE PASS' $(NODE_BUILD)/verilator.log $(NODE_BUILD)/four_state.log
