@@ -39,7 +39,8 @@ set platform_dir $::env(PLATFORM_DIR)
 # and stay black boxes. The SRAMs have a typical view alone, which serves
 # every corner with the derates that the constraints give it.
 source [file join [file dirname [info script]] kit_libraries.tcl]
-read_kit_libraries $platform_dir $corner [file join [file dirname $::env(FLAT_REPORT)] liberty_$corner]
+# Each session writes its own library copies, since the four run side by side.
+read_kit_libraries $platform_dir $corner [file rootname $::env(FLAT_REPORT)]_liberty
 
 # Both netlists, linked flat
 read_verilog $::env(TOP_NETLIST)
