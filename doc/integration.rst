@@ -1,94 +1,215 @@
 Integration notes
 =================
 
-Borage-PCL is delivered as a hardened top, ``pcl_top``, that holds eight
+Borage-PCL is delivered as one hardened block, ``pcl_top``, which holds eight
 copies of the hardened field-lookup partition ``pcl_field``. The chip places
-the top as one block. This page lists what the chip needs to know beyond the
-interface document, which gives the ports, the table formats and the host's
-rules.
+the top whole and routes nothing over it. This page gives the chip team what
+it needs without our flow. The ports, the table formats, the reset windows
+and the host's rules are in the interface document.
 
 Views
 -----
 
-``make handoff`` gathers the views of both levels into ``build/handoff/``.
+``make handoff``, run on the build that ``make signoff`` leaves, writes
+``build/handoff/pcl_top/`` and ``build/handoff/pcl_field/``, each with a
+README, and ``make handoff-check`` reads every view back once.
 
 .. list-table::
    :header-rows: 1
-   :widths: 25 75
+   :widths: 22 28 50
 
    * - View
-     - Contents
-   * - GDS
-     - ``pcl_top.gds`` with the partitions merged in. The SRAM macros are the
-       kit's fakeram views, which have no layout of their own, so the chip
-       must merge the real SRAM layouts.
-   * - Netlists
-     - The final netlist of each level, with scan flops and chains
-   * - Abstract
-     - ``pcl_field.lef`` (the reserved M6 bands left open for the top's
-       wires)
+     - Files
+     - Corners, modes and notes
+   * - Layout
+     - ``pcl_top.gds``, ``pcl_field.gds``
+     - The top's GDS holds the partitions and the kit's cells, one
+       structure a name, each equal to its source. The SRAMs have no layout
+       in the kit, so their structures are empty and the chip must merge
+       the real SRAM layouts.
+   * - Abstracts
+     - ``pcl_top.lef``, ``pcl_field.lef``
+     - The top's: signal pins on M4 and M6 at the west and east edges,
+       VDD and VSS pins on the M8 and M9 straps, M1 to M9 blocked but for
+       the straps. The partition's is the one the top was laid out with,
+       blocked on M1 to M5 and on M6 outside the three reserved bands, with
+       its M6 supply pins.
    * - Timing models
-     - ``pcl_field_ss.lib``, ``_tt.lib`` and ``_ff.lib``, each written with
-       one corner loaded and without a driving cell on the clock port
+     - ``pcl_top_{ss,tt,ff}.lib``, ``pcl_field_{ss,tt,ff}.lib``
+     - SS, TT and FF, functional mode. Each corner was written in a session
+       of its own, from constraints without ``set_driving_cell``, so the
+       chip's drivers count at the inputs. The top's models time the top on
+       the partition's model of the same corner.
+   * - Netlists
+     - ``pcl_top.v``, ``pcl_top_pg.v``, ``pcl_field.v``, ``pcl_field_pg.v``
+     - Final netlists with scan, without and with supply connections. The
+       top instantiates ``pcl_field`` eight times.
    * - Parasitics
-     - SPEF of the partition from the final layout
+     - ``pcl_top.spef``, ``pcl_field.spef``
+     - The kit's extraction rules hold one corner, so one SPEF a level
+       serves SS, TT and FF. For flat timing, each partition copy takes
+       ``pcl_field.spef`` with ``read_spef -path``.
    * - Constraints
-     - The SDC of each level, with both modes selected by ``mode``
-       (``func``, ``shift``)
+     - ``pcl_top_{func,shift}.sdc``, ``pcl_field_{func,shift}.sdc``
+     - One file a mode, with the mode set and the port references resolved,
+       so it reads without our flow
    * - Supply
-     - The bump description and the feed points that sign-off uses
+     - ``supply/``
+     - Bump description, sign-off's feed points, and the drop maps of the
+       eight partition copies at peak and at 1.25 times peak power
+   * - Model against flat
+     - ``liberty_vs_flat.txt``
+     - Slack at the partition pins on the partition's model and flat
+
+Pins and budgets
+----------------
+
+The west edge takes 377 pins and the east edge 29, on M4 and M6 within the
+spine's 39.96 um. The parser belongs to the west and the action block to
+the east.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 40 48
+
+   * - Edge
+     - Ports
+     - Budget in functional mode
+   * - West
+     - ``key_valid``, ``key_data``, ``key_tag``
+     - arrive by 380 ps after the clock at the port registers
+   * - West
+     - ``ring_in_*``, ``ring_out_*``
+     - 2.0 ns each way on ``ring_clk``
+   * - West
+     - ``scan_en``, ``test_mode``, ``scan_in``, ``scan_out``
+     - a tenth of the period (held constant in functional mode)
+   * - West
+     - ``clk``, ``ring_clk``, ``rst_n``, ``ring_rst_n``
+     - clocks, and resets that are asynchronous at the pins
+   * - East
+     - ``result_valid``, ``result_hit``, ``result_error``,
+       ``result_rule``, ``result_tag``
+     - captured 470 ps before the next edge, with a 10 fF load
+
+Every port is driven by a ``BUFx2_ASAP7_75t_R`` and loaded with 5 fF unless
+stated otherwise. Budgets count from the mean clock arrival at the top's
+port registers. In scan shift every scan port has half the 10 ns period.
 
 Clocks and resets
 -----------------
 
 ``clk`` runs at 943 ps and ``ring_clk`` at 4 ns, asynchronous to each other.
-Both must run while either reset is low. In scan shift both ports take the
-100 MHz shift clock. The top's clock tree balances its own spine registers to
-the clock insertion of the partitions' internal registers, which the
-partition's timing model carries, so the chip sees one insertion delay per
-clock at the top's clock ports.
+In scan shift both ports take the 100 MHz shift clock. Both clocks must run
+while either reset is low. The top's clock tree balances its spine registers
+to the partitions' internal registers, which the partition's model carries,
+so the chip sees one insertion delay for each clock at the top's clock pins.
 
-Both resets are asynchronous at the pins and synchronized inside. The minimum
-low times are 16 ``ring_clk`` cycles for ``rst_n`` and 3 for ``ring_rst_n``.
-Keys and ring commands around a reset follow the interface document.
-
-Port timing
------------
-
-The top's ports are timed against the mean clock arrival at its port
-registers: ``key_*`` arrive by 380 ps, ``result_*`` must be captured 470 ps
-before the next edge with a 10 fF load, and the ring ports have 2.0 ns each
-way. Every port is driven by a ``BUFx2_ASAP7_75t_R`` and loaded with 5 fF
-unless stated otherwise. The key and result registers sit at the west and
-east edges, so the parser belongs to the west and the action block to the
-east.
+Both resets are active low, asynchronous at the pins and synchronized inside.
+``rst_n`` must stay low for at least 16 ``ring_clk`` cycles and
+``ring_rst_n`` for at least 3. A falling ``rst_n`` first stops the ring
+(``ring_hold``), then resets the core, and the core leaves reset before the
+ring starts again. Keys may be sent from the 20th ``clk`` cycle after
+``rst_n`` rises and ring commands from the 12th ``ring_clk`` cycle. The
+interface document gives every window.
 
 Scan
 ----
 
-The top has nine chains: chains 0 to 7 on ``clk`` and chain 8 on
-``ring_clk``. ``scan_en`` and ``test_mode`` are 1 in shift. ``test_mode``
-turns every SRAM off, so a scan test leaves the tables as written. ASAP7's
-scan flops have an inverting output; the scan report of each level gives the
-chain order and polarity, and the scan shift check shows that every chain
-delivers its input unchanged after its length.
+The top has 16 chains. ``scan_en`` and ``test_mode`` are 1 in shift, and
+capture runs with ``scan_en`` at 0 and ``test_mode`` at 1, so the SRAMs stay
+off and keep the tables.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chains
+     - Clock
+     - Flops
+   * - 0 to 7, partition *i*'s ``clk`` chain
+     - ``clk``
+     - 1,439
+   * - 8 (partitions 0 to 3), 9 (partitions 7 to 4)
+     - ``ring_clk``
+     - 888
+   * - 10 to 14, the top's own
+     - ``clk``
+     - 1,072 or 1,073
+   * - 15, the top's own
+     - ``ring_clk``
+     - 85
+
+A pattern takes 1,439 shift cycles. Every chain passes its input to
+``scan_out`` unchanged after its length, which the scan shift check shows
+on the final netlists.
 
 Power
 -----
 
 Supply enters only at the package bumps: a 50 um array from (25, 25) um at
-the die's lower-left corner, columns alternating VDD and VSS, VDD first. M8
-and M9 carry power only. The static drop budget is 3% of the supply at 1.25
-times peak power, 2.4% at peak, of which 1.8% is the top's (bumps to the
-partition pins and spine cells) and 0.6% each partition's. Peak power is the
-sustained workload with every SRAM read each cycle, and each SRAM is counted
-at its specified figure (0.9, 1.4 and 2.4 mW for the 256 x 32, 256 x 64 and
-256 x 128 macros).
+the die's lower-left corner, columns alternating VDD and VSS, VDD first, each
+bump landing on the M9 straps under a 16 um pad. M8 and M9 carry power only.
+The pad is a usual size, not the package's figure. The static drop budget is
+3% of the supply at 1.25 times peak power and 2.4% at peak, of which 1.8% is
+the top's and 0.6% each partition's. Peak power is the sustained workload
+with every SRAM read each cycle, each SRAM at its specified figure (0.9, 1.4
+and 2.4 mW for the 256 x 32, 256 x 64 and 256 x 128 macros).
 
-Routing
--------
+.. list-table:: Worst drop of each partition copy, the top's and its own added (run 210)
+   :header-rows: 1
 
-The top routes signals on M1 to M7 and the partitions on M1 to M6. A third
-of each partition's M6 tracks lie in three bands free of the partition's
-wires and straps, and the top's buses use them. Nothing of the chip may be
-routed over the block.
+   * - Copy
+     - Net
+     - At peak
+     - At 1.25 times peak
+   * - ``g_field[0]``
+     - VSS
+     - 1.37%
+     - 1.71%
+   * - ``g_field[1]``
+     - VSS
+     - 1.30%
+     - 1.63%
+   * - ``g_field[2]``
+     - VSS
+     - 1.28%
+     - 1.59%
+   * - ``g_field[3]``
+     - VSS
+     - 1.49%
+     - 1.86%
+   * - ``g_field[4]``
+     - VSS
+     - 1.32%
+     - 1.66%
+   * - ``g_field[5]``
+     - VSS
+     - 1.26%
+     - 1.58%
+   * - ``g_field[6]``
+     - VSS
+     - 1.25%
+     - 1.56%
+   * - ``g_field[7]``
+     - VSS
+     - 1.46%
+     - 1.83%
+
+The worst, ``g_field[3]`` at the east end of the lower row, keeps 1.14% of
+margin against 3% at 1.25 times peak power. With one feed point a bump in
+place of the pad, it reaches 2.31% there, and the top's own drop goes over
+its 1.8% share (2.01% on VDD and 2.20% on VSS at peak), so the pad size must
+be confirmed with the package.
+
+Estimates and what was not checked
+----------------------------------
+
+* The SRAM views are typical-only, so every path through an SRAM carries a
+  10% derate in place of corner data, and their timing at SS and FF is an
+  estimate. Their power is the specified figure, not the views' own.
+* The SRAMs have no layout in the kit. DRC and LVS see them as their
+  abstracts.
+* Sign-off's DRC of the top samples a set of windows, not the whole die.
+* The partitions' power in the top's drop is the planned peak, spread evenly
+  over their supply pins.
+* The bump pad size is assumed.

@@ -311,10 +311,13 @@ reach it, and the grid tied each piece of it to the mesh with a single
    * - First (M5 and M6 every 5.4 um)
      - 0.651% (4.56 mV), top row of rule channel 3
      - 0.859% (6.01 mV), trie channel 2 under band 1
-   * - Present
+   * - Present, run 106
      - 0.231% (1.62 mV), a clock buffer at the west edge of rule
        channel 2 under band 3
      - 0.205% (1.44 mV), the same cell
+   * - Present, run 210
+     - 0.305% (2.14 mV), a clock buffer near the north edge
+     - 0.242% (1.70 mV), the same cell
 
 ir/VDD.voltage.csv and ir/VSS.voltage.csv in the sign-off folder hold the
 voltage at every cell's supply pin, from which the maps are drawn.
@@ -427,9 +430,9 @@ endpoints that the exception is written for, listed in
 list, on an exception that covers nothing, on an exception or a list entry
 without its counterpart, and on an input it can't read. It writes a table
 and the full endpoint list of each level and mode under
-``build/exceptions``. The counts below are from the frozen partition's final
-netlist and SPEF (``build/pcl_field/final``) at the slow corner, and every
-endpoint is on the list.
+``build/exceptions``. The counts below are from the final netlist and SPEF
+of run 210 at the slow corner (the same as on the partition of run 106), and
+every endpoint is on the list.
 
 .. list-table:: Endpoints covered by the crossing exceptions
    :header-rows: 1
@@ -843,24 +846,25 @@ run (about 20 minutes) once the layout has settled.
      - Setup slack (ps)
      - Hold slack (ps)
    * - ``func`` SS
-     - +90.1
-     - +15.4
+     - +71.6
+     - +26.3
    * - ``func`` TT
-     - +261.6
-     - +14.5
+     - +262.6
+     - +19.4
    * - ``func`` FF
-     - +284.6
+     - +285.8
      - +13.8
    * - ``shift`` SS, TT, FF
-     - +4,669 or more
+     - +4,673 or more
      - as in ``func``
 
-The worst setup path is the longest match so far in level 6, and the worst
-hold at every corner is ``ring_rst_n`` into the ring node's reset register.
-Registers at the ports sit within 7 ps of the mean clock arrival (47 ps
-allowed), and the largest clock slew at a register is 24 ps at TT (60 ps
-allowed). Every figure that touches an SRAM rests on its typical-only view
-and is an estimate.
+These are the figures of the whole run of commit e35d625 (run 210). The
+worst setup path is the longest match so far in level 6. The worst hold is
+a ring input into the ring node's input register at SS and a scan hop in the
+result register at FF. Registers at the ports sit within 7 ps of the mean
+clock arrival (47 ps allowed), and the largest clock slew at a register is
+23 ps (60 ps allowed). Every figure that touches an SRAM rests on its
+typical-only view and is an estimate.
 
 The two clocks' crossings are listed in the configuration: the request and
 the acknowledge of the table-write handshake as synchronisers, and the held
@@ -869,6 +873,6 @@ resets arrive registered from the top on their own clocks, so they cross
 nothing here.
 
 The power check runs the sustained workload on the final netlist and counts
-each SRAM at its specified figure, which gives 28.5 mW. The static drop is
-0.231% on VDD and 0.205% on VSS (see the power grid above), and the whole
-run passes every check.
+each SRAM at its specified figure, which gives 28.6 mW. The static drop is
+0.305% on VDD and 0.242% on VSS, at a clock buffer near the north edge, and
+the whole run passes every check (run 210).

@@ -161,7 +161,7 @@ Pins
      - ``clk``, ``ring_clk``, ``rst_n``, ``ring_rst_n``, ``key_valid``,
        ``key_data``, ``key_tag``, ``ring_in_*``, ``ring_out_*``, ``scan_en``,
        ``test_mode``, ``scan_in``, ``scan_out``
-     - 363
+     - 377
    * - East
      - ``result_valid``, ``result_hit``, ``result_error``, ``result_rule``,
        ``result_tag``
@@ -169,7 +169,7 @@ Pins
 
 The partitions block M1 to M6 over their whole height, so both edges take
 pins only within the spine's 39.96 um. Pins are on M4 and M6 at two tracks
-apart at least, which gives 2,840 slots for 392 pins. The pin placer orders
+apart at least, which gives 2,840 slots for 406 pins. The pin placer orders
 them by the placement.
 
 
@@ -305,6 +305,64 @@ The worst spine cell is at 0.70%. With one source at each bump centre
 instead of the pad, the worst was 2.2% (at 512 rules), so the pad's spread
 matters as much as the grid. These are estimates: the partitions' power is the
 planned peak, not a measured one.
+
+The 16 um pad is a usual bump pad size and not the package's figure,
+which we don't have yet. Sign-off spreads the feed over the whole pad, so
+every drop figure at the top rests on that size. To see how much, run 209
+fed each bump at one point only, at its centre on the M9 strap of its net
+(``bump_sources.tcl -pad 0``, 112 points in place of 1,008), on the layout
+of run 205, and added the partition's own drop of run 106 with
+``scripts/ir_per_instance.py``.
+
+.. list-table:: Sign-off drop at peak power (% of the supply)
+   :header-rows: 1
+
+   * - Figure
+     - Limit
+     - 16 um pad, run 205
+     - One point a bump, run 209
+     - 16 um pad, run 210
+   * - Top, VDD
+     - 1.8
+     - 1.40
+     - 2.01
+     - 1.41
+   * - Top, VSS
+     - 1.8
+     - 1.49
+     - 2.20
+     - 1.50
+   * - Worst copy, summed (``g_field[3]``, VSS)
+     - 2.4
+     - 1.45
+     - 1.85
+     - 1.49
+   * - The same at 1.25 times peak power
+     - 3
+     - 1.81
+     - 2.31
+     - 1.86
+
+With one point a bump no copy exceeds 2.4% at peak power, so the
+partitions' budget holds even without the pad's spread. The top's own
+check does not. Its worst cell, a port buffer at the west end of the spine,
+reaches 2.01% on VDD and 2.20% on VSS, over the top's 1.8%, so the top's
+sign-off depends on the pad assumption and must run again once the package
+gives its pad size. Run 209 was taken on the layout of run 205, whose grid
+and drop are those of run 210 to within 0.04%.
+
+Besides its summary, ``ir_per_instance.py`` writes for every copy a table
+of the summed drop at peak and at 1.25 times peak power
+(``g_field_N_u_field.drop.csv``) and a picture of each
+(``g_field_N_u_field.peak.png`` and ``.peak125.png``), and it names the
+worst copy in ``drop_summary.csv``. Static drop is linear in the current,
+so the 1.25 figures are the peak ones scaled. The pictures show VDD and VSS
+side by side with north up, on one scale from 0 to 3% with the picture's
+limit marked, and any cell over that limit in magenta. Grey cells lie under
+the SRAMs, which the partition's report gives as one point each.
+
+.. image:: images/pcl_top_ir_worst_copy.png
+   :alt: Summed drop of g_field[3] at peak power, VDD and VSS, run 210
 
 Sources for sign-off
 ~~~~~~~~~~~~~~~~~~~~
@@ -573,8 +631,8 @@ Sign-off
 The top is signed off with ``signoff run signoff/pcl_top.toml``, which reads
 the final DEF, the merged GDS and the partition's views, and the
 partition's own sign-off run for its power and for the level check. The
-whole run on the final layout (768 rules, with the partition's views and
-run of its new grid) passed 28 checks and failed two. Its figures are
+whole run of ``make signoff`` on a clean checkout of commit e35d625 (run
+210) passed all 30 checks with an empty pending list. Its figures are
 recorded in ``runs/signoff.csv``.
 
 .. list-table::
@@ -583,41 +641,36 @@ recorded in ``runs/signoff.csv``.
    * - Check
      - Result
    * - Setup, every mode and corner
-     - pass, worst +76.6 ps (func, SS)
+     - pass, worst +74.9 ps (func, SS), from the west half AND into the
+       group priority
    * - Hold, every mode and corner
-     - pass, worst +7.0 ps
+     - pass, worst +7.0 ps (FF), a scan hop between two column ANDs
    * - Clocks, electrical limits, constraints, exceptions
-     - pass
+     - pass, 16 excepted endpoints of 23,080
    * - Placement, macros, grid, routing
      - pass, 0 router violations
    * - Power at the sustained workload
-     - 243.4 mW, each partition at 28.54 mW of its own run
+     - 243.6 mW, each partition at its own run's figure
    * - Static drop
-     - pass, 1.40% on VDD and 1.49% on VSS (limit 1.8%)
+     - pass, 1.41% on VDD and 1.50% on VSS (limit 1.8%), at port buffers
+       on the west edge
    * - Bench, coverage, mutants, gate-level runs, crossings
-     - pass
+     - pass, 100% lines and branches, 30 of 30 mutants
+   * - ``equiv``, ``rtl``
+     - pass, with ``scan_out[0]`` to ``scan_out[9]`` compared
    * - DRC
      - pass on 551 of the die's 2,754 windows of 10 um, no marker beyond
        the rules that stock blocks break
    * - LVS
      - pass, metal and vias traced to every cell pin
-   * - ``equiv``, ``rtl``
-     - fail on 16 partition inputs, every other point proved
-   * - Levels
-     - pass, the partition's run passed on the same GDS and RTL
+   * - Levels, goals
+     - pass, the partition's run passed on the same GDS and RTL, and the
+       die is 272,407 um2 of the 272,410 allowed
 
-The equivalence checks fail on the partitions' ``scan_in`` pins, which the
-top's stitching rewires: the synthesized netlist ties them to the
-``scan_in`` ports, and the final netlist drives each from the end of a
-share of the top's flops, or from the partition before it in the ring
-order. The checks compare macro inputs with the scan enable held low, and
-``[[inserted]]`` can name only the top's own ports, not a partition's pins.
-The chains themselves are checked by ``make top-scan``.
-
-The merged GDS holds each kit cell that the partition also uses twice,
-once from the kit's GDS and once from the partition's, because the merge
-adds the shapes of a second file to a cell of the same name. DRC and LVS
-pass with it, but the file is larger than it needs to be.
+The merged GDS defines every structure once. ``scripts/check_gds.py``, run
+by the GDS target, fails on a repeated structure name and on a kit cell
+that differs from the kit's own, as the first merge's did (118 kit cells
+with their shapes twice).
 
 
 Flat timing
@@ -634,7 +687,7 @@ summary fails on negative slack or on a report that is missing or can't be
 read. The SPEFs are those that the two flows write (``FLAT_TOP_SPEF``,
 ``FLAT_FIELD_SPEF``), extracted with the kit's one set of RC rules.
 
-.. list-table:: Flat timing of the final layout (ps)
+.. list-table:: Flat timing of the final layout of run 210 (ps)
    :header-rows: 1
 
    * - Mode, corner
@@ -642,31 +695,91 @@ read. The SPEFs are those that the two flows write (``FLAT_TOP_SPEF``,
      - Setup TNS
      - Hold WNS
    * - func, SS
-     - +73.9
+     - +65.7
      - 0
-     - +24.6
+     - +20.8
    * - func, FF
-     - +281.2
+     - +276.6
      - 0
-     - +7.7
+     - +6.4
    * - shift, SS
-     - +4,434
+     - +4,122
      - 0
-     - +24.6
+     - +20.8
    * - shift, FF
-     - +4,635
+     - +4,372
      - 0
-     - +5.7
+     - +6.4
 
-The worst setup path is the top's group priority (73.9 ps), and the next
-ones lie inside the partitions, the level-6 longest match at 84.1 ps. The
-worst hold is the ring input into the ring entry register at FF (5.7 ps in
-shift mode, 7.7 ps in functional mode), and then a scan hop into the reset
-controller (7.8 ps). None of the ten worst hold endpoints at FF lies on a
-path between the levels.
+Flat timing reads the kit's sequential libraries without the condition on
+the clock gates' falling arc, as sign-off does, so that the partitions'
+gated registers are timed in shift mode too. Until run 210 it read them as
+they are and left the 141 held-command registers of every copy untimed
+there. The worst hold flat, +6.4 ps at FF, is 0.6 ps under the top's own
+sign-off figure, and the worst setup flat, +65.7 ps at SS, 9.2 ps under it.
 
 Every loaded net carries parasitics. Only the unused carry outputs of the
 partitions' half adders and the unused SRAM read bits have none.
+
+
+Timing exceptions
+-----------------
+
+The top's six timing exceptions are in ``constraints/pcl_top.sdc``. Under
+"Resets", the paths from ``rst_n`` and ``ring_rst_n`` are bounded to one
+``clk`` period and their hold checks are dropped. Under "Crossings", each
+direction between ``clk`` and ``ring_clk`` gets a
+``set_max_delay -ignore_clock_latency`` to the faster period and a
+``set_false_path -hold``, as in the partition. Every one of them ends at a
+first stage of ``pcl_sync`` in the reset controller. Both reset pins enter
+two-flop synchronizers on ``ring_clk``, ``hold_done_q`` goes to ``clk``
+through ``u_hold_done_sync`` and ``core_reset`` comes back through
+``u_core_state_sync``. Each of these signals is a level that stays put for
+many cycles of the receiving clock, so the synchronizer alone makes the
+crossing safe, and no data crosses with it at this level.
+
+``make exception-endpoints`` counts the endpoints of each exception and
+checks them against ``scripts/exception_endpoints.txt``, as described in the
+partition's document. For the top it reads the final netlist and SPEF of
+run 210 with the top's constraints and the partition's slow timing view
+(``pcl_field_ss.lib``), at the slow corner. The counts are the same as on
+the layouts of runs 207 and 208. Like sign-off it sees each partition as its timing view, so the
+partition's own crossings are counted at the partition. The bound and the
+dropped hold of each pair cover the same endpoints, and every endpoint is on
+the list.
+
+.. list-table:: Endpoints covered by the top's exceptions
+   :header-rows: 1
+
+   * - Exception
+     - Endpoint
+     - func
+     - shift
+   * - from ``rst_n`` and ``ring_rst_n``
+     - ``u_core_pin_sync`` and ``u_ring_pin_sync`` first stages
+     - 2
+     - 2
+   * - ``ring_clk`` to ``clk``
+     - ``u_hold_done_sync`` first stage
+     - 1
+     - 1
+   * - ``clk`` to ``ring_clk``
+     - ``u_core_state_sync`` first stage
+     - 1
+     - 1
+
+Flat timing reads only the top's constraints, so there the two
+clock-to-clock exceptions also cover every partition copy's crossings. Run
+flat (with ``EXCEPTION_FLAT_FIELD_NETLIST`` and ``EXCEPTION_FLAT_FIELD_SPEF``
+given to the script), the ``ring_clk`` to ``clk`` pair covers 10,864 more
+endpoints in ``func`` and 9,736 in ``shift`` (eight times the partition's
+1,358 and 1,217), and the ``clk`` to ``ring_clk`` pair covers the eight
+acknowledge synchronizers in both modes. These are exactly the endpoints that
+``pcl_field.sdc`` excepts in each partition, for the reasons given in the
+partition's document, and the top's constraints say so under "Crossings".
+The list holds the top's own endpoints alone, so the flat count is not part
+of ``make exception-endpoints`` and would fail against it. The TT and FF
+corners were not counted.
 
 
 Drop in every partition copy
@@ -683,7 +796,7 @@ worst sum in each 5 um cell, in the top's coordinates) and a summary, and it
 fails on a sum over 2.4% or on a report that is missing or can't be read.
 The top's report gives one voltage for each supply pin of a copy.
 
-.. list-table:: Drop at peak power (% of 0.7 V), final layout
+.. list-table:: Drop at peak power (% of the supply), run 210
    :header-rows: 1
 
    * - Copy
@@ -693,46 +806,46 @@ The top's report gives one voltage for each supply pin of a copy.
      - Sum, VSS
    * - ``g_field[0]``
      - 0.74
-     - 0.97
+     - 1.04
      - 1.13
-     - 1.33
+     - 1.37
    * - ``g_field[1]``
      - 0.77
-     - 1.00
+     - 1.08
      - 1.06
-     - 1.26
+     - 1.30
    * - ``g_field[2]``
      - 0.81
-     - 1.04
+     - 1.11
      - 1.03
-     - 1.24
+     - 1.28
    * - ``g_field[3]``
      - 0.92
-     - 1.15
-     - 1.24
-     - 1.45
+     - 1.22
+     - 1.25
+     - 1.49
    * - ``g_field[4]``
      - 0.71
-     - 0.94
+     - 1.02
      - 1.08
-     - 1.28
+     - 1.32
    * - ``g_field[5]``
      - 0.74
-     - 0.97
+     - 1.04
      - 1.02
-     - 1.22
+     - 1.26
    * - ``g_field[6]``
      - 0.77
+     - 1.07
      - 1.00
-     - 1.00
-     - 1.21
+     - 1.25
    * - ``g_field[7]``
      - 0.87
-     - 1.10
+     - 1.18
      - 1.22
-     - 1.42
+     - 1.46
 
-The partition's own drop is 0.23% on VDD and 0.21% on VSS in every copy.
-The worst sum is 1.45% (VSS of ``g_field[3]``, at the east end of the lower
-row), or 1.81% at 1.25 times peak power. The SRAM power is the specified figure and the rest comes from the
-testbench's workload.
+The partition's own drop is 0.31% on VDD and 0.24% on VSS in every copy.
+The worst sum is 1.49% (VSS of ``g_field[3]``, at the east end of the lower
+row), or 1.86% at 1.25 times peak power. The SRAM power is the specified
+figure and the rest comes from the testbench's workload.

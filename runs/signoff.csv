@@ -1,31 +1,31 @@
 name,figure,value
 pcl_field,bench_latency_cycles,23
 pcl_field,bench_lookups_mpps,1060.4
-pcl_field,cell_area_um2,1222.81
+pcl_field,cell_area_um2,1229.04
 pcl_field,core_area_um2,28856.6
 pcl_field,die_area_um2,28909
 pcl_field,excepted_endpoints,5154
 pcl_field,exceptions,6
-pcl_field,hold_slack_ns,0.013779
+pcl_field,hold_slack_ns,0.013831
 pcl_field,max_delays_ns,10.943
 pcl_field,period_ns,0.943
-pcl_field,power_mw,28.5412
-pcl_field,setup_slack_ns,0.090116
+pcl_field,power_mw,28.613
+pcl_field,setup_slack_ns,0.071629
 pcl_field,synth_cells,6820
 pcl_field,timed_endpoints,10970
-pcl_field,wire_length_um,157172
+pcl_field,wire_length_um,158017
 pcl_top,bench_latency_cycles,23
 pcl_top,bench_lookups_mpps,1060.4
-pcl_top,cell_area_um2,3432.1
+pcl_top,cell_area_um2,3476.5
 pcl_top,core_area_um2,31593.9
 pcl_top,die_area_um2,272407
 pcl_top,excepted_endpoints,16
 pcl_top,exceptions,7
-pcl_top,hold_slack_ns,0.007017
+pcl_top,hold_slack_ns,0.007038
 pcl_top,max_delays_ns,10.943
 pcl_top,period_ns,0.943
-pcl_top,power_mw,243.424
-pcl_top,setup_slack_ns,0.076598
-pcl_top,synth_cells,13147
-pcl_top,timed_endpoints,23066
-pcl_top,wire_length_um,818642
+pcl_top,power_mw,243.552
+pcl_top,setup_slack_ns,0.074856
+pcl_top,synth_cells,13145
+pcl_top,timed_endpoints,23080
+pcl_top,wire_length_um,817162
