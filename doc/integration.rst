@@ -61,6 +61,79 @@ README, and ``make handoff-check`` reads every view back once.
      - ``liberty_vs_flat.txt``
      - Slack at the partition pins on the partition's model and flat
 
+Partition model against flat timing
+-----------------------------------
+
+The top's views time it on the partition's models, in which a path into a
+partition ends at its pin. ``make handoff`` also times the same paths flat,
+with every copy in full, on the hand-off's netlists and parasitics in
+OpenSTA. The worst slack of the paths that cross the partition pins (the
+clocks aside), over all eight copies, in functional mode (run 210):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Check
+     - Paths
+     - Model (ps)
+     - Flat (ps)
+     - Flat less model (ps)
+   * - SS
+     - setup
+     - into the partitions
+     - 262.1
+     - 262.1
+     - 0.0
+   * - SS
+     - setup
+     - out of the partitions
+     - 293.5
+     - 288.6
+     - -4.9
+   * - SS
+     - hold
+     - into the partitions
+     - 60.5
+     - 55.8
+     - -4.7
+   * - SS
+     - hold
+     - out of the partitions
+     - 36.0
+     - 35.4
+     - -0.6
+   * - FF
+     - setup
+     - into the partitions
+     - 491.6
+     - 489.8
+     - -1.8
+   * - FF
+     - setup
+     - out of the partitions
+     - 485.4
+     - 488.7
+     - +3.3
+   * - FF
+     - hold
+     - into the partitions
+     - 22.3
+     - 20.6
+     - -1.7
+   * - FF
+     - hold
+     - out of the partitions
+     - 12.3
+     - 11.7
+     - -0.6
+
+The models read up to 4.9 ps of setup and 4.7 ps of hold better than flat
+timing at the partition pins, so a chip that times the top on them should
+keep about 5 ps of margin there. The worst hold into a partition is a scan
+input (``scan_in[8]`` into partition 0's ring node), and the worst hold out
+of one is the ring exit.
+
 Pins and budgets
 ----------------
 

@@ -140,6 +140,9 @@ Supply enters only at the package bumps, on the M9 straps under them.
 
 | File                        | Contents                                       |
 |-----------------------------|------------------------------------------------|
+| supply/grid.txt             | every bump with its net and place, the pad and |
+|                             | its reason, the top's straps on M3 to M9 and   |
+|                             | the partition's grid on M5 and M6              |
 | supply/bumps.txt            | bump array: pitch, first bump, net of each     |
 |                             | column, landing layer and pad                  |
 | supply/pcl_top.sources.toml | feed points on the M9 straps under every       |
@@ -178,6 +181,8 @@ handoff:
 	cp $(TOP_FINAL)/pcl_top.gds $(HANDOFF_TOP)/
 	cp $(HANDOFF_BUMPS) $(HANDOFF_TOP)/supply/
 	cp -r $(HANDOFF_IR_DIR)/. $(HANDOFF_TOP)/supply/ir/
+	$(PYTHON_EXE) scripts/grid_description.py --bumps $(firstword $(HANDOFF_BUMPS)) \
+		--top-def $(TOP_FINAL)/pcl_top.def --field-def $(FIELD_FINAL)/pcl_field.def --out $(HANDOFF_TOP)/supply/grid.txt
 
 # Partition
 	for mode in $(HANDOFF_MODES); do \
