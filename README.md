@@ -12,7 +12,8 @@ bump array. Tables are written over a register ring on its own 250 MHz clock.
 
 ## Status
 
-@RELEASE@
+Release 1.0 is not yet signed off: its release runs of both levels, on the
+build of run 210, had not ended when this README was written.
 
 Both levels are signed off: `make signoff` from a clean checkout of commit
 e35d625, with an empty build folder, gave SIGNOFF PASS for `pcl_field` and
