@@ -282,7 +282,10 @@ Estimates and what was not checked
   estimate. Their power is the specified figure, not the views' own.
 * The SRAMs have no layout in the kit. DRC and LVS see them as their
   abstracts.
-* Sign-off's DRC of the top samples a set of windows, not the whole die.
-* The partitions' power in the top's drop is the planned peak, spread evenly
-  over their supply pins.
-* The bump pad size is assumed.
+* Sign-off's DRC runs on the windows of 10 um that it draws, 60 of the
+  partition's 300 and 551 of the top's 2,754 in run 210, not on the whole die.
+* Each partition counts in the top's drop with the power of its own
+  sign-off run (28.6 mW), drawn at its supply pins.
+* The bump pad size is assumed (see Power).
+* The top's GDS extends 0.023 um past the die where supply rails and straps
+  are centred on its edge.
