@@ -22,3 +22,5 @@ run,commit,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,note
 209,90efaf3,pcl_top,signoff ir,,,,,,,one feed point a bump: top 2.01/2.20% of 1.8; worst copy 1.85% of 2.4
 210,e35d625,pcl_field,signoff,71.6,0.0,13.8,0,0,1229,clean checkout: SIGNOFF PASS; ir 0.305/0.242% of 0.6
 210,e35d625,pcl_top,signoff,74.9,0.0,7.0,0,0,3476,clean checkout: SIGNOFF PASS; every own check passes; flat +65.7/+6.4; worst copy 1.49% of 2.4
+211,e35d625,pcl_field,release,71.6,0.0,13.8,0,0,1229,release 1.0 on the build of run 210: SIGNOFF PASS
+211,e35d625,pcl_top,release,74.9,0.0,7.0,0,0,3476,release 1.0 on the build of run 210: SIGNOFF PASS; hand-off written and read back

@@ -12,8 +12,12 @@ bump array. Tables are written over a register ring on its own 250 MHz clock.
 
 ## Status
 
-Release 1.0 is not yet signed off: its release runs of both levels, on the
-build of run 210, had not ended when this README was written.
+Release 1.0 is signed off. It was built from commit e35d625: a clean
+checkout with an empty build folder, `make signoff`, `make handoff`, and
+`signoff run --release` for both levels, which gave SIGNOFF PASS for
+`pcl_field` and for `pcl_top` with nothing open (run 211). The hand-off
+views were written again from the same build after 1d88c1f added the
+supply description.
 
 Both levels are signed off: `make signoff` from a clean checkout of commit
 e35d625, with an empty build folder, gave SIGNOFF PASS for `pcl_field` and
@@ -22,9 +26,9 @@ for `pcl_top`, with an empty pending list, and every own check passed
 
 ## Targets and results
 
-Every figure below comes from run 210 (commit e35d625), unless the row names
-another run. Figures through an SRAM rest on its typical-only view and are
-estimates.
+Every figure below comes from run 210 (commit e35d625), the build of
+release 1.0, unless the row names another run. Figures through an SRAM rest
+on its typical-only view and are estimates.
 
 | Target | Limit | Partition | Top |
 |---|---|---|---|
@@ -85,7 +89,7 @@ Open:
 
 ## Use
 
-The test command, which CI runs on every landing (about 4 minutes here):
+The test command, which CI runs on every landing (4 to 8 minutes here):
 
     make tools-check ci
 
@@ -94,7 +98,7 @@ coverage and mutant checks on both levels, runs the ring node's unit bench,
 takes the partition through global placement with its floorplan check,
 proves that netlist equal to the RTL, and runs the early sign-off of both
 levels. `make signoff` rebuilds both levels to GDS, runs the whole sign-off
-of each and then every own check (about 70 minutes here); `make handoff`
+of each and then every own check (about an hour here); `make handoff`
 and `make handoff-check` then write and read back the hand-off views.
 
 The project needs the machine's `signoff` command (the sign-off of record;
