@@ -54,6 +54,10 @@ Top-level ports
      - in
      - 16
      - Returned unchanged with the key's result
+   * - ``key_parity``
+     - in
+     - 8
+     - Even parity of each field, bit *i* for field *i* (from release 1.1)
    * - ``result_valid``
      - out
      - 1
@@ -65,7 +69,8 @@ Top-level ports
    * - ``result_error``
      - out
      - 1
-     - An uncorrectable node error was met in some field
+     - An uncorrectable node error was met in some field, or some field
+       failed its parity check (from release 1.1)
    * - ``result_rule``
      - out
      - ``RULE_BITS``
@@ -111,8 +116,8 @@ A key presented with ``key_valid`` at 1 in cycle *n* gives its result with
 ``result_valid`` at 1 in cycle *n* + 23. Every key gives exactly one result,
 in order, except the keys lost to a core reset (see `Resets`_). While
 ``result_valid`` is 0, ``result_hit``, ``result_error``, ``result_rule`` and
-``result_tag`` are all 0. ``key_data`` and ``key_tag`` are ignored in a cycle
-with ``key_valid`` at 0.
+``result_tag`` are all 0. ``key_data``, ``key_tag`` and ``key_parity`` are
+ignored in a cycle with ``key_valid`` at 0.
 
 The result of a key is defined from the eight per-field rule vectors
 (`Per-field lookup`_) as follows.
@@ -126,7 +131,8 @@ The result of a key is defined from the eight per-field rule vectors
      - ``result_error``
      - ``result_rule``
      - ``result_tag``
-   * - Some field met an uncorrectable node error
+   * - Some field fails its parity check (from release 1.1), or met an
+       uncorrectable node error
      - 0
      - 1
      - 0
@@ -143,6 +149,27 @@ The result of a key is defined from the eight per-field rule vectors
      - ``key_tag``
 
 Rule *r* matches a key when bit *r* of every field's vector is 1.
+
+Key parity
+~~~~~~~~~~
+
+From release 1.1 the parser protects each field with even parity. Field *i*
+is good when the XOR of ``key_data[32i+31:32i]`` and ``key_parity[i]`` is 0.
+For example, a field of ``32'h0000_0001`` needs ``key_parity[i]`` at 1, and
+a field of ``32'h0000_0003`` needs it at 0.
+
+A key with one or more bad fields still gives exactly one result, 23 cycles
+later and in order, with ``result_valid`` 1, ``result_hit`` 0,
+``result_error`` 1, ``result_rule`` 0 and the key's tag. This is the result
+of a key that met an uncorrectable node error, and a key with both a bad
+field and a node error gives the same result. Its fields are still looked up
+in the partitions, so the keys before and after it, the ring and the table
+writes see no difference. Every result of a key whose fields are all good is
+as in release 1.0.
+
+The parity check is part of the key pipeline, so a core reset clears it with
+the rest, and the first key after a reset is checked like any other. Release
+1.0 has no ``key_parity`` port and gives every key the result of its lookup.
 
 Per-field lookup
 ~~~~~~~~~~~~~~~~

@@ -209,6 +209,57 @@ near the spine's quarter points. At edge 22 the two halves are ANDed and each
 lowest group with a hit. Errors are ORed alongside.
 
 
+Key parity (release 1.1)
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.1 adds even parity on the key, as ECO 1 on release 1.0's routed
+top. The partitions, the ring and the latency do not change, and the check
+lives in the top's spine.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 30 58
+
+   * - Edge
+     - Register
+     - Contents
+   * - 1
+     - ``key_parity_q`` (8 flops)
+     - ``key_parity``, beside ``key_data_q`` at the west edge
+   * - 2
+     - ``u_parity_check.error_q[0]``
+     - ``key_valid_q`` and the OR of the eight field checks, each the XOR
+       of a field's 32 bits of ``key_data_q`` and its parity bit
+   * - 3 to 21
+     - ``u_parity_check.error_q[1]`` to ``[19]``
+     - The flag, moving with its key, reset with the core
+   * - 22
+     - ``u_priority.error``
+     - ORed with the node errors of both halves
+
+A key with bad parity so reaches the result register as a node error would,
+and the result register makes it valid, not a hit, an error, rule 0 and its
+own tag. Synthesis builds the check from 28 flops and 433 gates (the XOR
+trees come out as full adders and inverters). The key register's flops of
+one field are spread along the spine, up to 364 um from the west edge for
+fields 2, 3, 6 and 7, so each field's tree is placed near its own bits and
+only the eight field results and the flag travel further. The tree is the
+longest new path, about 490 ps at the slow corner before wires, and it meets
+the 913 ps that the cycle leaves after uncertainty with about 60 ps to spare
+once routed (the ECO's run record has the figure). The flag line is a plain
+shift register with a synchronous reset and needs only hold buffers.
+
+The released layout has no spare cells, so the new cells are placed on sites
+that filler and decap cells give up, and routed on every layer the top uses.
+Every key pin band of the west edge is full at the pin pitch, so the
+``key_parity`` pins sit just outside the bands of their fields: bits 0 to 3
+just north of the lower band (158.94 to 159.37 um) and bits 4 to 7 just
+south of the upper band (179.05 to 179.48 um). The new flops join the top's
+own ``clk`` chains (10 to 14) two at a time, so that each chain keeps its
+polarity, and the longest of them grows from 1,073 to at most 1,101 flops,
+far below the partitions' 1,439.
+
+
 Table writes
 ------------
 
