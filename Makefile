@@ -154,6 +154,7 @@ clean-field:
 	rm -rf $(FIELD_DIR)
 
 include flow/pcl_top/top.mk
+include flow/pcl_top_eco1/eco1.mk
 
 # ---------------------------------------------------------------------------
 # Checks
@@ -213,7 +214,7 @@ bench-check-field: sram-views
 bench-check-top: sram-views
 	$(SIGNOFF) run signoff/pcl_top.toml --only $(BENCH_CHECKS) --out $(CHECK_DIR)/top_bench
 
-ci: lint bench-check node-check ci-flow field-equiv field-early top-early
+ci: lint bench-check bench-check-eco node-check ci-flow field-equiv field-early top-early eco-early
 
 include scripts/checks.mk
 include tb/sim.mk

@@ -4,7 +4,7 @@ BUILD_DIR ?= build
 RTL_DIR ?= rtl
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 
-CHECKS_SCAN_DIR = $(BUILD_DIR)/checks_scan
+CHECKS_SCAN_DIR ?= $(BUILD_DIR)/checks_scan
 SCAN_SHIFT = python3 scripts/scan_shift.py
 SRAM_MODELS = $(sort $(wildcard tb/models/*.v))
 CHECK_SECONDS ?= 300
@@ -15,6 +15,7 @@ SCAN_FIELD_REPORT ?= $(BUILD_DIR)/pcl_field/layout/scan_chains.txt
 SCAN_TOP_NETLIST ?= $(BUILD_DIR)/pcl_top/final/pcl_top.v
 SCAN_TOP_REPORT ?= $(BUILD_DIR)/pcl_top/layout/scan_chains.txt
 XCHECK_TOP_NETLIST ?= $(SCAN_TOP_NETLIST)
+XCHECK_BENCH ?= tb/pcl_xcheck_tb.sv
 XCHECK_FIELD_NETLIST ?= $(SCAN_FIELD_NETLIST)
 
 .PHONY: field-scan top-scan xcheck-rtl xcheck-netlist
@@ -65,7 +66,7 @@ endef
 xcheck-rtl:
 	@test -n "$(XCHECK_RTL)" || { echo "no RTL in $(RTL_DIR)"; exit 1; }
 	rm -rf $(CHECKS_SCAN_DIR)/xcheck_rtl && mkdir -p $(CHECKS_SCAN_DIR)/xcheck_rtl
-	printf '%s\n' +incdir+$(RTL_DIR) $(XCHECK_RTL) $(SRAM_MODELS) tb/pcl_xcheck_tb.sv \
+	printf '%s\n' +incdir+$(RTL_DIR) $(XCHECK_RTL) $(SRAM_MODELS) $(XCHECK_BENCH) \
 		> $(CHECKS_SCAN_DIR)/xcheck_rtl/files.f
 	$(call simulate_rtl,$(CHECKS_SCAN_DIR)/xcheck_rtl/files.f,pcl_xcheck_tb,$(CHECKS_SCAN_DIR)/xcheck_rtl/sim.log,$(CHECK_SECONDS))
 	$(call xcheck_verdict,$(CHECKS_SCAN_DIR)/xcheck_rtl/sim.log)
@@ -75,6 +76,6 @@ xcheck-netlist: $(SIM_CELLS)/cells.f
 		test -f $$file || { echo "XCHECK FAIL: missing netlist $$file"; exit 1; }; done
 	rm -rf $(CHECKS_SCAN_DIR)/xcheck_netlist && mkdir -p $(CHECKS_SCAN_DIR)/xcheck_netlist
 	{ echo +incdir+$(RTL_DIR); cat $<; printf '%s\n' $(SRAM_MODELS) $(XCHECK_TOP_NETLIST) \
-		$(XCHECK_FIELD_NETLIST) tb/pcl_xcheck_tb.sv; } > $(CHECKS_SCAN_DIR)/xcheck_netlist/files.f
+		$(XCHECK_FIELD_NETLIST) $(XCHECK_BENCH); } > $(CHECKS_SCAN_DIR)/xcheck_netlist/files.f
 	$(call simulate_netlist,$(CHECKS_SCAN_DIR)/xcheck_netlist/files.f,pcl_xcheck_tb,$(CHECKS_SCAN_DIR)/xcheck_netlist/sim.log,$(CHECK_SECONDS))
 	$(call xcheck_verdict,$(CHECKS_SCAN_DIR)/xcheck_netlist/sim.log)

@@ -117,9 +117,11 @@ doc/images/pcl_top_layout.png: $(TOP_DIR)/picture.key
 # parasitics, one corner and mode a session, the four side by side. The layout tool's read_spef
 # -path finds no instance of a linked hierarchy, so OpenSTA runs it.
 STA ?= sta
-FLAT_DIR = $(TOP_DIR)/flat
+FLAT_DIR ?= $(TOP_DIR)/flat
 FLAT_RUNS = func_SS func_FF shift_SS shift_FF
+FLAT_TOP_NETLIST ?= $(TOP_FINAL)/pcl_top.v
 FLAT_TOP_SPEF ?= $(TOP_FINAL)/pcl_top.spef
+FLAT_SDC ?= $(TOP_SDC)
 FLAT_FIELD_SPEF ?= $(FIELD_FINAL)/pcl_field.spef
 
 .PHONY: flat-timing
@@ -128,8 +130,8 @@ flat-timing:
 	@for run in $(FLAT_RUNS); do \
 		rm -f $(FLAT_DIR)/$$run.rpt; \
 		( FLAT_MODE=$${run%_*} FLAT_CORNER=$${run#*_} FLAT_REPORT=$(FLAT_DIR)/$$run.rpt \
-		TOP_NETLIST=$(TOP_FINAL)/pcl_top.v FIELD_NETLIST=$(FIELD_FINAL)/pcl_field.v \
-		TOP_SPEF=$(FLAT_TOP_SPEF) FIELD_SPEF=$(FLAT_FIELD_SPEF) SDC_FILE=$(TOP_SDC) \
+		TOP_NETLIST=$(FLAT_TOP_NETLIST) FIELD_NETLIST=$(FIELD_FINAL)/pcl_field.v \
+		TOP_SPEF=$(FLAT_TOP_SPEF) FIELD_SPEF=$(FLAT_FIELD_SPEF) SDC_FILE=$(FLAT_SDC) \
 		$(STA) -no_splash -exit scripts/flat_timing.tcl > $(FLAT_DIR)/$$run.log 2>&1 \
 		|| echo "flat timing: $$run failed, see $(FLAT_DIR)/$$run.log" ) & \
 	done; wait
@@ -140,8 +142,10 @@ flat-timing:
 # its supply pins, from both levels' sign-off runs
 FIELD_IR_DIR ?= $(BUILD_DIR)/signoff/pcl_field/ir
 TOP_IR_DIR ?= $(BUILD_DIR)/signoff/pcl_top/ir
+IR_TOP_DEF ?= $(TOP_FINAL)/pcl_top.def
+IR_OUT ?= $(TOP_DIR)/ir_instances
 
 .PHONY: ir-instances
 ir-instances:
 	python3 scripts/ir_per_instance.py --field-ir $(FIELD_IR_DIR) --top-ir $(TOP_IR_DIR) \
-		--top-def $(TOP_FINAL)/pcl_top.def --field-lef $(FIELD_LEF) --out $(TOP_DIR)/ir_instances
+		--top-def $(IR_TOP_DEF) --field-lef $(FIELD_LEF) --out $(IR_OUT)
