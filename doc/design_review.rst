@@ -195,3 +195,74 @@ change fixes them.
      - The entry names the ports of chains 10 to 15 alone.
      - The top's ``equiv`` and ``rtl`` items compare ``scan_out[0]`` to
        ``scan_out[9]`` and pass
+
+Key parity (ECO 1, release 1.1)
+-------------------------------
+
+The key parity change was reviewed once, by a reviewer who had no part in
+it, from the requirements, the plan and the change request, against the
+RTL and constraint patches and release 1.0's routed top. The reviewer
+simulated the patched RTL with a bench of their own that drives
+``key_parity``. Four faults were shown. The cases that did not fail
+(flag timing against the tag line, good-parity results equal to release
+1.0, parity ignored while ``key_valid`` is 0, parity with a node error in
+the same key, the first key after each reset, the four-state run with
+``key_parity`` unknown, the longest scan chain, the west pin count, the
+port budget and the synthesized size) are not listed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 32 30 25
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - E1
+     - medium
+     - The ECO's make fragment applied a bench, model and case patch that
+       did not exist yet. The release bench on the patched RTL leaves
+       ``key_parity`` at 0, so about half of the keys fail parity, and run
+       ``random`` seed 1 fails on its first such key (tag 6a6a, error
+       instead of rule 767).
+     - The bench patch drives the good parity of every key in every run,
+       random parity bits while ``key_valid`` is 0, and adds the run
+       ``parity``. The model and the cases take the same rule.
+     - The ECO configuration's bench, coverage and mutant checks in CI,
+       and the ``parity`` run (see the test plan)
+   * - E2
+     - medium
+     - The key pin bands of the west edge (fields 0 to 3 at 149.68 to
+       158.41 um, fields 4 to 7 at 179.60 to 188.30 um, shared with the
+       ring data) have no free slot at the pin pitch, so a ``key_parity``
+       pin inside its field's span would shift up to 176 released pins.
+       Pins placed outside the bands change the predecessor of
+       ``scan_out[11]`` and ``key_data[208]``, which sign-off's pin order
+       check reports.
+     - The pins sit just outside the bands (bits 0 to 3 at 158.94 to
+       159.37 um, bits 4 to 7 at 179.05 to 179.48 um), as the plan and the
+       integration notes give them. The frozen table holds the released
+       pins by shape as well as by order, and lists ``key_parity*``,
+       ``scan_out[11]`` and ``key_data[208]`` with that reason.
+     - The ECO sign-off's ``frozen`` check (pins, pin order) and the top
+       floorplan check (385 ports west, none off their edge)
+   * - E3
+     - low
+     - The plan put the check beside the key register at the west edge at
+       about 250 ps. The key register's bits of fields 2, 3, 6 and 7 stand
+       up to 364 um east, and the tree alone is 486 ps at the slow corner
+       before wires, so the margin is a few hundred picoseconds, not the
+       650 ps the plan implied.
+     - The plan gives the tree's delay and places each field's tree near
+       its own bits, with no region.
+     - The ECO's run record: ``u_parity_check.error_q[0]`` is the worst
+       setup endpoint of the ECO'd top at +58 ps (SS, routed)
+   * - E4
+     - low
+     - The interface's port table still said that ``result_error`` means
+       an uncorrectable node error, which a key with bad parity and clean
+       tables contradicts.
+     - The port table names both causes.
+     - The ``parity`` run checks ``result_error`` for keys with clean
+       tables
