@@ -849,3 +849,86 @@ The partition's own drop is 0.31% on VDD and 0.24% on VSS in every copy.
 The worst sum is 1.49% (VSS of ``g_field[3]``, at the east end of the lower
 row), or 1.86% at 1.25 times peak power. The SRAM power is the specified
 figure and the rest comes from the testbench's workload.
+
+ECO 1: key parity (release 1.1)
+-------------------------------
+
+Release 1.1 adds the key parity check of the plan to release 1.0's routed
+top, as a scripted stage (``make eco-final``) that starts from the
+database that ``make signoff`` builds for release 1.0. The partitions and
+their views, GDS and placement are release 1.0's. The stage writes the
+ECO'd top to ``build/pcl_top_eco1/final``, and ``make eco-gds`` merges its
+GDS with release 1.0's partition GDS.
+
+Patch
+~~~~~
+
+The RTL, constraint, bench, model and case changes are patches in ``eco/``
+that make applies to a copy of the sources under
+``build/pcl_top_eco1/src``, so the released sources stay as they are. The
+patched RTL is synthesized with the release's script, and
+``flow/pcl_top_eco1/patch.py`` compares it with release 1.0's synthesized
+netlist. Synthesis sizes and restructures logic that did not change, so the
+comparison is by function: both netlists are simulated on the same 1,024
+random values of every register and input, with each cell's function from
+Liberty. The comparison finds 8 new ports, 28 new registers and one
+existing register whose input changed (``u_priority.error``, which now also
+takes the parity flag). The patch copies the fan-in cones of those 29
+registers from the new netlist, 433 gates, and removes the old cone of
+``u_priority.error``, an OR gate and its buffer (``_27170_`` and
+``rebuffer3145``).
+
+Placement and scan
+~~~~~~~~~~~~~~~~~~
+
+The released layout has no spare cells, and its spine rows are full of
+filler and decap cells, so every new cell is a cell of its own on every
+layer from M1 up. Each new cell starts at the mean position of what it
+connects to (a released net pulls with its driver alone, so that a new load
+of a long net sits near its source), the filler and decap cells within 3 um
+and one row of it give way (3,969 of them), and only the new cells are
+legalized, with every other cell locked. The gaps are filled again
+afterwards.
+
+The ``key_parity`` pins are placed on M4 on the west edge, at the free track
+nearest the middle of each field's ``key_data`` pins, two tracks clear of
+every pin and strap. The key bands are full, so bits 0 to 3 sit just north
+of the lower band (158.94 to 159.37 um) and bits 4 to 7 just south of the
+upper band (179.05 to 179.48 um). Each gets a port buffer, as every key bit
+has.
+
+The new flops join the clock tree at the nearest leaf net of ``clk`` and the
+scan enable tree at the nearest net that drives released flops' scan
+enables. They are spliced into chains 10 to 14 two at a time, each pair at
+the link that adds the least wire, so that every chain keeps its polarity
+and its end inverter. The key parity flops went onto chain 10 (now 1,080
+flops) and the flag line onto chain 11 (now 1,092), both far below the
+partitions' 1,439. The stage writes the scan report of chains 10 to 14
+anew, and ``make eco-top-scan`` shifts through all 16 chains.
+
+Repair and routing
+~~~~~~~~~~~~~~~~~~
+
+Repair holds every released cell: each is dont_touch and locked, since
+repair legalizes the cells that it adds and otherwise shifts dont_touch
+neighbours for them (a first trial moved one released buffer by 0.54 um).
+Released nets stay untouched too, but for those that gained a new pin,
+which repair may buffer. New paths get a hold margin of 15 ps. The router
+follows every edit incrementally, and the nets with a pin of a new cell,
+and the released nets that lost one, are routed again in detail. A round
+ends with extraction, and a second round runs when setup or hold (below
+2 ps) or a slew, capacitance or fanout limit is missed. In the first trials
+the new flops' scan enables hung on the trunk of the scan enable tree, with
+a slew of 760 ps, and hold repair found no room beside the key's own hold
+buffers at the west edge until the fillers around the new cells were
+cleared before each repair.
+
+The ECO'd top's own sign-off configuration (``signoff/pcl_top_eco1.toml``)
+has the locked limits of the top, the patched design description
+(``designs/pcl_top_eco1.json``) and a frozen table against release 1.0's
+routed database: no released cell moved or resized, removals only in
+``u_priority.error``'s cone, the outline, the released pins by shape and by
+order, and the clock tree but for the 28 new flops. Its goals bound the
+ECO's size from the patch: 590 cells added at most (469 in the patch and a
+quarter as many again for repair), 2 removed, none resized or moved, and
+1,100 nets routed again at most.

@@ -62,7 +62,10 @@ foreach {name master} $eco_registers {
   if {$twin eq ""} {
     error "eco: register $name ($master) has no scan twin"
   }
-  odb::dbInst_create $block [$db findMaster $twin] $name
+  # The database holds a register's name as reading the synthesized
+  # netlist leaves it, with its brackets escaped, which the netlist, DEF
+  # and SPEF then write alike.
+  odb::dbInst_create $block [$db findMaster $twin] [string map {[ \\[ ] \\]} $name]
   puts $record "register $name $twin"
 }
 foreach {name master} $eco_cells {
@@ -137,15 +140,16 @@ write_db $final_dir/eco_placed.odb
 # that no released cell is resized, moved or removed by repair, and so is
 # every released net but those that gained a new pin. Repair may buffer
 # these, since their loads and wires have changed anyway. New paths get a
-# hold margin of their own, 15 ps, because a first trial with the release's
-# 5 ps left one new flop 0.6 ps short after routing.
-set eco1_hold_margin 15
+# hold margin of their own, 25 ps: the placement estimates of the key
+# parity ports' hold paths came out 15 to 20 ps better than their routed
+# timing, which left one new flop short after a trial with the release's
+# 5 ps and one with 15 ps.
+set eco1_hold_margin 25
 set_dont_use $dont_use
 set gained [touched_nets $released $released_nets]
 set held_nets [dict filter $released_nets script {name value} {
   expr {![dict exists $gained $name]}
 }]
-hold_released $released $held_nets 1
 set ::clock_tree_built 1
 read_constraints
 set_propagated_clock [all_clocks]
@@ -159,6 +163,7 @@ for {set round 1} {$round <= $eco_rounds && [llength $left]} {incr round} {
   if {$round > 1} {
     global_route -start_incremental
   }
+  hold_released $released $held_nets 1
 
   # Hold buffers go beside the new flops, where the west edge is crowded
   # with the key's own hold buffers, so the fillers around every new cell
@@ -189,16 +194,15 @@ for {set round 1} {$round <= $eco_rounds && [llength $left]} {incr round} {
   detailed_route -bottom_routing_layer $min_layer -top_routing_layer $max_layer -output_drc $drc_report
   puts "eco: round $round, [llength $added] new cells, [dict size $touched] nets routed again"
 
+  hold_released $released $held_nets 0
+
   # Extraction drops the router's patches, so the design is written first.
   write_db $final_dir/$design_name.odb
+  write_def $final_dir/$design_name.def
+  write_verilog $final_dir/$design_name.v
   extract_parasitics -ext_model_file $::platform_dir/rcx_patterns.rules -for_timing
   set left [remaining_after_round $report "round $round"]
 }
-hold_released $released $held_nets 0
-
-write_db $final_dir/$design_name.odb
-write_def $final_dir/$design_name.def
-write_verilog $final_dir/$design_name.v
 write_chain_report $::env(RELEASED_SCAN_REPORT) {10 11 12 13 14} $final_dir/scan_chains.txt
 
 # Checks

@@ -280,6 +280,11 @@ class Simulator:
         return self.values[net]
 
 
+def net_name(text):
+    """A net name that DEF, SPEF and the timer read the same way."""
+    return re.sub(r"[^A-Za-z0-9_]", "_", text)
+
+
 def tcl_word(text):
     return "{" + text + "}"
 
@@ -362,12 +367,12 @@ def main():
     def net_ref(net):
         source = patched.source_of(net)
         if source is None:
-            return f"net {args.prefix}{net}"
+            return f"net {args.prefix}{net_name(net)}"
         kind, name, pin = source
         if kind == "port":
             return f"port {name}"
         if name in added:
-            return f"net {args.prefix}{name}/{pin}"
+            return f"net {args.prefix}{net_name(name)}_{pin}"
         return f"pin {name} {pin}"
 
     with open(args.tcl, "w") as out:
@@ -389,13 +394,13 @@ def main():
         for name in added:
             for pin, net in sorted(patched.pins[name].items()):
                 if patched.is_output(name, pin):
-                    out.write(f"  {tcl_word(name)} {pin} {{net {args.prefix}{name}/{pin}}}\n")
+                    out.write(f"  {tcl_word(name)} {pin} {{net {args.prefix}{net_name(name)}_{pin}}}\n")
                 else:
                     out.write(f"  {tcl_word(name)} {pin} {{{net_ref(net)}}}\n")
         for name in cells:
             for pin, net in sorted(patched.pins[name].items()):
                 if patched.is_output(name, pin):
-                    out.write(f"  {tcl_word(args.prefix + name)} {pin} {{net {args.prefix}{net}}}\n")
+                    out.write(f"  {tcl_word(args.prefix + name)} {pin} {{net {args.prefix}{net_name(net)}}}\n")
                 else:
                     out.write(f"  {tcl_word(args.prefix + name)} {pin} {{{net_ref(net)}}}\n")
         out.write("}\n")
