@@ -515,6 +515,172 @@ top's ports can catch them:
   key can give a result while the core is in reset.
 
 
+Key parity
+----------
+
+From release 1.1 every key carries ``key_parity``, one even-parity bit per
+field, and a key with a bad field gives hit 0, error 1 and rule 0 with its
+tag, as a key that met an uncorrectable node error. Every run drives the good
+parity of each key it sends, so the eleven runs of release 1.0 keep their
+results. In cycles without a key the bench drives random parity bits next to
+the random ``key_data`` and ``key_tag``. These bits come from a fourth
+generator of their own, so the older runs see exactly the stimulus that they
+saw before and print the same counts and figures.
+
+Model and cases
+~~~~~~~~~~~~~~~
+
+The model takes the parity byte as an input of the classification. It looks
+up all eight fields as before and gives the error result when any field fails
+its check. A key given without parity is taken to carry good parity, which is
+how the older cases are written. The self-check tests the two examples of the
+interface specification and, for a fifth of the keys of each random table,
+that good parity changes nothing and that a bad parity bit, a bad data bit or
+several bad fields give the error result, in the encoded walk and in the
+brute-force match alike. It also injects a double-bit error into a node that
+some of those keys read and checks each key with good and with bad parity.
+
+The generator writes the parity cases last, from a random stream of their
+own, so every older case file comes out byte for byte as before. The bench
+reads them from the patched copy, ``build/pcl_top_eco1/src/tests/cases``.
+Each line of ``parity_keys.mem`` starts with the mask of the parity bits that
+the bench sends inverted, ahead of the usual group, key and results. The older
+key files have no such byte and read as 0 there.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 72
+
+   * - File
+     - Contents
+   * - ``parity_keys.mem``
+     - 276 keys on the main table, 176 of them with bad parity, in three
+       groups (below)
+   * - ``parity_commands.mem``
+     - Group 1 injects a double-bit error into a level-2 node of partition 1
+       (west half of the merge) and a level-3 node of partition 3 (east
+       half). Group 2 writes both nodes clean again
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 88
+
+   * - Group
+     - Keys
+   * - 1
+     - Each field alone, once with its parity bit inverted and once with one
+       of its data bits inverted, and each of these with the sent parity bit
+       at 0 and at 1. Every such bad key follows the good key it was made
+       from. Then runs of one to three back-to-back keys with two to eight
+       bad fields, and 48 keys of random data with each field bad at a rate of
+       one in five. About half of the good keys hit.
+   * - 2
+     - Keys for the table with both node errors (state 1): keys that read
+       the west node, the east node or both, keys of bad parity that read
+       neither, keys with both faults and good keys, in a fixed order in which
+       every kind stands next to every other. The keys that read a node hit
+       or miss in the clean table (state 0).
+   * - 3
+     - Bad keys of random data alone, each field with each sent parity bit,
+       then two to eight fields. Their result doesn't depend on the table.
+
+The parity run
+~~~~~~~~~~~~~~
+
+``parity`` starts with both resets at their minimum length, as every run
+does, and then goes through the steps below. Each key is checked as in every
+other run: its result comes exactly 23 cycles later, in order, with its tag,
+and the result outputs are 0 in every cycle without a result.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 44 22
+
+   * - Step
+     - Sent and checked
+     - Requirement
+   * - First keys after power-up
+     - Group 3 back to back on the empty tables, the first key sampled at the
+       20th ``clk`` edge after ``rst_n`` rises, all with the error result.
+       Then the main table is loaded.
+     - First key after a reset
+   * - Bad fields
+     - Group 1 in file order back to back, then with 30% idle cycles, then
+       twice over in random order back to back.
+     - One bad field or several give the error result, and good neighbours
+       keep theirs. Parity is ignored without ``key_valid``
+   * - Node errors
+     - Both injections with no key in flight, then group 2 in file order and
+       three times over in random order back to back, the clean rewrites,
+       and group 2 once more on the clean table.
+     - A bad field and a node error give the same result, alone, together
+       and next to each other
+   * - Core reset under keys
+     - ``rst_n`` for 64 ns under back-to-back keys of groups 1 and 2. From
+       the rise, group 3 alone for 40 cycles, so the first keys to give a
+       result after the reset are bad.
+     - Results of keys in flight at a reset, first key after a reset
+   * - Core reset without keys
+     - ``rst_n`` for 64 ns with no keys, then group 3 with its first key at
+       the 20th ``clk`` edge after the rise, then 200 keys of groups 1 and 2.
+     - First key after a reset
+   * - Ring reset under keys
+     - ``ring_rst_n`` for 12 ns under back-to-back keys. From the rise group 3
+       for 30 cycles, then groups 1 and 2 with 30% idle cycles while the
+       host resends the last taken command of each partition.
+     - Keys flow through a ring reset
+   * - Ring reset without keys
+     - ``ring_rst_n`` for 12 ns with no keys, then group 3 back to back from
+       the second ``clk`` edge after the rise, and 200 keys of groups 1 and 2
+       with 20% idle cycles once the host's resends are back.
+     - First key after a reset
+
+The eleven older runs show that good parity leaves every result as in release
+1.0. They print the same counts and figures as before, 1,060.4 results per
+microsecond and a latency of 23 cycles in ``workload`` among them.
+
+Results
+~~~~~~~
+
+The run sends 2,091 keys, 1,303 of them with bad parity, and sees 2,040
+results. The other 51 keys were sent while the core was in reset or entering
+it. Both simulators print the same counts. In sign-off's bench check the run
+took 1.1 s of the 14.8 s of all twelve runs in Verilator, and it takes 1 to
+2 s in the simulator (``make eco-sim``, run 212). Coverage reaches 207 of 207 lines and 82 of 82 branches,
+and the mutant draw catches 30 of 30 and 20 of 20, two of them in the new
+parity logic.
+
+The run passes on the RTL as it is and fails on each of the changes below.
+Every one of them already fails on the bad keys sent right after power-up.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 75 25
+
+   * - Change to the RTL
+     - Failed keys
+   * - Parity error never joins the node errors
+     - 1,200
+   * - Field 5's check always good
+     - 48
+   * - Error flag one cycle early or late (19 or 21 stages)
+     - 950 and 966
+   * - Parity bit 3 stuck at 0, or at 1, after the key register
+     - 470 and 305
+   * - Error of the west half ANDed with the parity error
+     - 1,230
+
+The counts are from Verilator with the error limit raised, and the first two
+changes fail in the simulator as well. A sweep of 72 more changes fails the
+run too. In each field it sticks the field's check at 0 or at 1 or inverts
+it, and sticks or inverts the parity bit or one data bit inside the check.
+
+A check that also ran in cycles without a key can't be seen at the ports,
+because the result register clears ``result_error`` whenever
+``result_valid`` is 0. The bench drives random parity in those cycles all
+the same, but such a change passes.
+
+
 Not checked
 -----------
 
@@ -534,6 +700,11 @@ Not checked
 * The partition's ports, which the bench sees only through the top.
 * Netlists. Gate-level runs belong to the full sign-off, which was not run
   here.
+* Two parts of the parity check that can't be seen at the ports: the
+  ``key_valid`` term of the check (a check that also ran in cycles without a
+  key gives the same results, since the result register clears
+  ``result_error`` whenever ``result_valid`` is 0) and the reset of the flag
+  line (the valid line masks whatever the flag line holds after a reset).
 
 
 Running
@@ -560,6 +731,9 @@ Running
      - Both
    * - ``node-check``
      - The ring node's held command, in both simulators
+   * - ``eco-model-check``, ``eco-cases-check``, ``eco-sim``
+     - The same on release 1.1's patched copy of the sources, with the
+       ``parity`` run added
 
 Each run leaves its log under ``build/tb/``. The bench runs in Verilator
 with ``--binary --timing``, as sign-off runs it, and uses no DPI and writes

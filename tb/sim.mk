@@ -5,12 +5,13 @@ TB_THREADS ?= 4
 VERILATOR ?= verilator
 
 TB_MODELS = tb/models/tb_sram.v tb/models/fakeram7_256x32.v tb/models/fakeram_256x64.v tb/models/fakeram_256x128.v
-TB_SOURCES = $(filter %.v %.sv,$(RTL_FILES)) $(TB_MODELS) tb/pcl_tb.sv
+TB_BENCH ?= tb/pcl_tb.sv
+TB_SOURCES = $(filter %.v %.sv,$(RTL_FILES)) $(TB_MODELS) $(TB_BENCH)
 TB_FILES = $(TB_BUILD)/files.f
 
 # Runs with pinned seeds, as the sign-off bench lists them
 TB_RUNS = directed random_1 random_2 workload errors writes core_reset ring_reset \
-	held_core_reset both_resets random_start
+	held_core_reset both_resets random_start $(TB_EXTRA_RUNS)
 TB_ARGS_directed = +test=directed
 TB_ARGS_random_1 = +test=random +seed=1
 TB_ARGS_random_2 = +test=random +seed=2
@@ -22,6 +23,7 @@ TB_ARGS_ring_reset = +test=ring_reset
 TB_ARGS_held_core_reset = +test=held_core_reset
 TB_ARGS_both_resets = +test=both_resets
 TB_ARGS_random_start = +test=random_start
+TB_ARGS_parity = +test=parity
 TB_PERIOD = +period_ns=0.943
 
 # Seeds of the random start state, in both simulators
@@ -43,9 +45,10 @@ cases-check:
 
 $(TB_FILES): $(TB_SOURCES)
 	@mkdir -p $(@D)
-	printf '%s\n' +incdir+rtl +incdir+tb $(TB_SOURCES) > $@
+	printf '%s\n' +incdir+$(RTL_DIR) +incdir+$(dir $(TB_BENCH)) $(TB_SOURCES) > $@
 
-$(TB_BUILD)/verilator/pcl_tb: $(TB_FILES) rtl/pcl_config.vh
+$(TB_BUILD)/verilator/pcl_tb: $(TB_FILES) $(RTL_DIR)/pcl_config.vh
+	@mkdir -p $(@D)
 	$(VERILATOR) --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
 		--top-module pcl_tb -Mdir $(@D) -o pcl_tb -j $(TB_THREADS) -f $(TB_FILES) > $(@D)/build.log 2>&1 \
 		|| { tail -30 $(@D)/build.log; exit 1; }

@@ -149,3 +149,17 @@ eco-handoff-check:
 	@diff -r -q $(HANDOFF_DIR)/pcl_field $(ECO_HANDOFF_DIR)/pcl_field \
 		&& echo "eco handoff: pcl_field views equal to release 1.0's, file by file" \
 		|| { echo "eco handoff: pcl_field views differ from release 1.0's"; exit 1; }
+
+# The patched model, cases and bench, as tb/sim.mk runs the release's, with
+# the parity run added
+.PHONY: eco-model-check eco-cases-check eco-sim
+eco-model-check: eco-sources
+	python3 $(ECO_SRC)/model/pcl_model.py selfcheck
+
+eco-cases-check: eco-sources
+	rm -rf $(ECO_DIR)/cases
+	python3 $(ECO_SRC)/model/gen_cases.py --out $(ECO_DIR)/cases
+	diff -r $(ECO_DIR)/cases $(ECO_SRC)/tests/cases
+
+eco-sim: eco-sources
+	$(MAKE) sim TB_BUILD=$(ECO_DIR)/tb RTL_DIR=$(ECO_SRC)/rtl TB_BENCH=$(ECO_SRC)/tb/pcl_tb.sv TB_EXTRA_RUNS=parity
