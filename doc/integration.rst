@@ -7,6 +7,63 @@ the top whole and routes nothing over it. This page gives the chip team what
 it needs without our flow. The ports, the table formats, the reset windows
 and the host's rules are in the interface document.
 
+Release 1.1
+-----------
+
+Release 1.1 adds even parity on the key (ECO 1): eight new inputs,
+``key_parity[7:0]``, and the rule that a key with a bad field gives the
+result of a key that met an uncorrectable node error. The interface
+document gives the rule. The change was made on release 1.0's routed top,
+so the chip team takes the top's views again and keeps the partition's.
+
+The parser must drive ``key_parity``. A chip that has no parity must drive
+each bit with the XOR of its field's 32 bits: tied to 0, it would turn about
+half of the keys into errors.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Taken again
+     - Why
+   * - ``pcl_top.gds``, ``pcl_top.lef``
+     - Eight new pins on the west edge, and 659 new cells in the spine on
+       every layer from M1 up. The released layout had no spare cells.
+   * - ``pcl_top_{ss,tt,ff}.lib``
+     - New input pins and arcs. The other arcs moved by a few picoseconds
+       at most.
+   * - ``pcl_top.v``, ``pcl_top_pg.v``, ``pcl_top.spef``
+     - New cells and nets, and the nets that reach them routed again
+   * - ``pcl_top_{func,shift}.sdc``
+     - ``key_parity`` has the key's budget
+   * - ``supply/ir/``
+     - The top's drop with its new cells, added to each partition copy's
+   * - Scan patterns
+     - Chains 10 and 11 are longer (1,080 and 1,092 flops). A pattern still
+       takes 1,439 shift cycles.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Kept
+     - Why
+   * - Every ``pcl_field`` view
+     - The partition is release 1.0's. ``make eco-handoff-check`` compares
+       its hand-off folder with release 1.0's file by file.
+   * - Outline, every other pin, the bumps and the grid
+     - The ECO moved no released pin or cell. The frozen check of its
+       sign-off holds the pins by shape and order, the placement, the
+       outline and the clock tree.
+   * - Latency, throughput, ring, resets
+     - Unchanged: 23 cycles, one key a cycle, the same host rules and
+       reset windows
+
+Release 1.0's views are still built by ``make handoff`` into
+``build/handoff/``. ``make eco-handoff`` writes release 1.1's into
+``build/handoff_1.1/``, with the same folders and READMEs, and
+``make eco-handoff-check`` reads them back.
+
 Views
 -----
 
@@ -137,9 +194,14 @@ of one is the ring exit.
 Pins and budgets
 ----------------
 
-The west edge takes 377 pins and the east edge 29, on M4 and M6 within the
-spine's 39.96 um. The parser belongs to the west and the action block to
-the east.
+The west edge takes 377 pins (385 from release 1.1) and the east edge 29,
+on M4 and M6 within the spine's 39.96 um. The parser belongs to the west and
+the action block to the east. The key pins stand in two bands shared with
+the ring data, 149.68 to 158.41 um (fields 0 to 3) and 179.60 to 188.30 um
+(fields 4 to 7), with no free track in them, so ``key_parity[0]`` to
+``[3]`` sit on M4 just above the lower band (158.94 to 159.37 um) and
+``key_parity[4]`` to ``[7]`` just below the upper band (179.05 to
+179.48 um).
 
 .. list-table::
    :header-rows: 1
@@ -149,7 +211,8 @@ the east.
      - Ports
      - Budget in functional mode
    * - West
-     - ``key_valid``, ``key_data``, ``key_tag``
+     - ``key_valid``, ``key_data``, ``key_tag``, and from release 1.1
+       ``key_parity``
      - arrive by 380 ps after the clock at the port registers
    * - West
      - ``ring_in_*``, ``ring_out_*``
@@ -207,7 +270,8 @@ off and keep the tables.
      - 888
    * - 10 to 14, the top's own
      - ``clk``
-     - 1,072 or 1,073
+     - 1,072 or 1,073 (1,080 and 1,092 on chains 10 and 11 from release
+       1.1)
    * - 15, the top's own
      - ``ring_clk``
      - 85

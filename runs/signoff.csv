@@ -29,3 +29,18 @@ pcl_top,setup_slack_ns,0.074856
 pcl_top,synth_cells,13145
 pcl_top,timed_endpoints,23080
 pcl_top,wire_length_um,817162
+pcl_top_eco1,bench_latency_cycles,23
+pcl_top_eco1,bench_lookups_mpps,1060.4
+pcl_top_eco1,cell_area_um2,3543.99
+pcl_top_eco1,core_area_um2,31593.9
+pcl_top_eco1,die_area_um2,272407
+pcl_top_eco1,excepted_endpoints,16
+pcl_top_eco1,exceptions,7
+pcl_top_eco1,hold_slack_ns,0.004885
+pcl_top_eco1,max_delays_ns,10.943
+pcl_top_eco1,period_ns,0.943
+pcl_top_eco1,power_mw,244.025
+pcl_top_eco1,setup_slack_ns,0.075338
+pcl_top_eco1,synth_cells,13389
+pcl_top_eco1,timed_endpoints,23192
+pcl_top_eco1,wire_length_um,825993
