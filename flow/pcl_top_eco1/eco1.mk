@@ -163,3 +163,22 @@ eco-cases-check: eco-sources
 
 eco-sim: eco-sources
 	$(MAKE) sim TB_BUILD=$(ECO_DIR)/tb RTL_DIR=$(ECO_SRC)/rtl TB_BENCH=$(ECO_SRC)/tb/pcl_tb.sv TB_EXTRA_RUNS=parity
+
+# Layout pictures of the ECO'd top for the documents: the whole top as for
+# the release, and the west half of the spine with the new cells highlighted
+.PHONY: eco-picture
+eco-picture: doc/images/pcl_top_eco1_layout.png
+
+$(ECO_DIR)/picture.key: $(ECO_FINAL)/pcl_top.def flow/pcl_top/picture.tcl flow/pcl_top_eco1/picture.tcl FORCE
+	$(call update_key)
+
+doc/images/pcl_top_eco1_layout.png: $(ECO_DIR)/picture.key
+	@mkdir -p $(@D)
+	@rm -f doc/images/pcl_top_eco1_west.png
+	QT_QPA_PLATFORM=offscreen PICTURE=$@ PICTURE_WIDTH=800 $(ECO_ENV) \
+		$(OPENROAD) -no_splash -exit flow/pcl_top/picture.tcl > $(ECO_DIR)/picture.log 2>&1 \
+		|| { tail -20 $(ECO_DIR)/picture.log; exit 1; }
+	QT_QPA_PLATFORM=offscreen PICTURE=doc/images/pcl_top_eco1_west.png $(ECO_ENV) \
+		$(OPENROAD) -gui -no_splash -exit flow/pcl_top_eco1/picture.tcl > $(ECO_DIR)/picture_west.log 2>&1 \
+		|| { tail -20 $(ECO_DIR)/picture_west.log; exit 1; }
+	@test -s doc/images/pcl_top_eco1_west.png || { echo "no picture of the west spine, see $(ECO_DIR)/picture_west.log"; exit 1; }
