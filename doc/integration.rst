@@ -30,8 +30,11 @@ half of the keys into errors.
      - Eight new pins on the west edge, and 659 new cells in the spine on
        every layer from M1 up. The released layout had no spare cells.
    * - ``pcl_top_{ss,tt,ff}.lib``
-     - New input pins and arcs. The other arcs moved by a few picoseconds
-       at most.
+     - Eight new input pins with their setup and hold arcs (32 arcs). Of
+       the 1,620 released arcs none went, and the most any moved is 14 ps
+       at SS (8 ps at FF), the setup and hold of ``key_data[237]``, whose
+       register's clock leaf took new flops (run 212's hand-off against
+       release 1.0's)
    * - ``pcl_top.v``, ``pcl_top_pg.v``, ``pcl_top.spef``
      - New cells and nets, and the nets that reach them routed again
    * - ``pcl_top_{func,shift}.sdc``
