@@ -121,7 +121,7 @@ legalize_new_cells $new_insts
 
 # Clock, scan enable and buffered sources
 foreach inst $deferred_clocks {
-  set leaf [nearest_clock_leaf $inst clk]
+  set leaf [nearest_leaf $inst [clock_leaves clk]]
   [$inst findITerm CLK] connect $leaf
   puts $record "clock [$inst getName] [$leaf getName]"
 }

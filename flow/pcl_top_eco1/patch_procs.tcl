@@ -424,23 +424,6 @@ proc nearest_leaf {inst leaves} {
   return $best
 }
 
-proc nearest_clock_leaf {inst port} {
-  set here [inst_centre $inst]
-  set best ""
-  dict for {name entry} [clock_leaves $port] {
-    lassign $entry net place
-    set span [distance $here $place]
-    if {$best eq "" || $span < $best_span} {
-      set best $net
-      set best_span $span
-    }
-  }
-  if {$best eq ""} {
-    error "eco: no leaf of the $port tree"
-  }
-  return $best
-}
-
 # A net and the nets that buffers copy it to
 proc buffered_copies {net} {
   set found [list $net]
