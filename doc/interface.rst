@@ -578,8 +578,11 @@ test.
      - the ``ring_clk`` chains of partitions 7, 6, 5 and 4, in that order
    * - 10 to 14
      - ``clk``
-     - 1,072 or 1,073
-     - the top's ``clk`` registers, from west to east
+     - 1,072 or 1,073 (from release 1.1, 1,080 on chain 10 and 1,092 on
+       chain 11)
+     - the top's ``clk`` registers, from west to east, and from release 1.1
+       the key parity registers on chain 10 and the parity flag line on
+       chain 11, in the order of the scan report
    * - 15
      - ``ring_clk``
      - 85

@@ -399,7 +399,7 @@ driven so that no buffer lands on the nets that the stitching follows.
      - the RTL: partitions 0 to 3, and 7 to 4, in ring order
    * - 10 to 14
      - ``clk``
-     - 1,072 or 1,073
+     - 1,072 or 1,073 (1,080 and 1,092 on chains 10 and 11 after ECO 1)
      - insertion: the top's ``clk`` flops in five slices from west to east
    * - 15
      - ``ring_clk``
@@ -913,7 +913,7 @@ Repair holds every released cell: each is dont_touch and locked, since
 repair legalizes the cells that it adds and otherwise shifts dont_touch
 neighbours for them (a first trial moved one released buffer by 0.54 um).
 Released nets stay untouched too, but for those that gained a new pin,
-which repair may buffer. New paths get a hold margin of 15 ps. The router
+which repair may buffer. New paths get a hold margin of 25 ps. The router
 follows every edit incrementally, and the nets with a pin of a new cell,
 and the released nets that lost one, are routed again in detail. A round
 ends with extraction, and a second round runs when setup or hold (below

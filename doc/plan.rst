@@ -256,8 +256,9 @@ Every key pin band of the west edge is full at the pin pitch, so the
 just north of the lower band (158.94 to 159.37 um) and bits 4 to 7 just
 south of the upper band (179.05 to 179.48 um). The new flops join the top's
 own ``clk`` chains (10 to 14) two at a time, so that each chain keeps its
-polarity, and the longest of them grows from 1,073 to at most 1,101 flops,
-far below the partitions' 1,439.
+polarity. In the ECO's layout the key parity flops went onto chain 10 and
+the flag line onto chain 11, which grow to 1,080 and 1,092 flops, far below
+the partitions' 1,439.
 
 
 Table writes
@@ -498,8 +499,8 @@ spread over five chains. Lengths of the frozen netlist:
      - four partitions' ``ring_clk`` chains of 222
    * - 10 to 14
      - ``clk``
-     - 1,072 or 1,073
-     - the top's 5,362 ``clk`` flops
+     - 1,072 or 1,073 (release 1.1: 1,080 and 1,092 on chains 10 and 11)
+     - the top's 5,362 ``clk`` flops (5,390 in release 1.1)
    * - 15
      - ``ring_clk``
      - 85
