@@ -14,34 +14,32 @@ ring on its own 250 MHz clock.
 
 ## Status
 
-Release 1.1 passed its whole sign-off in run 212, and is not yet signed
-off from a clean checkout (see Open). It is release 1.0 with ECO 1, even
-parity on the key: a new input `key_parity[7:0]`, one bit a field, and a
-key with a bad field gives its result as a key that met an uncorrectable
-node error would (valid, no hit, error, rule 0, its tag). The change was
-made as an ECO on release 1.0's routed top, so the partitions, their views
-and their GDS are release 1.0's, and `make` still builds release 1.0
-exactly. The RTL, bench, model, case and constraint changes are patches in
-eco/ that make applies to a copy of the sources.
+Release 1.1 is signed off. It is release 1.0 with ECO 1, even parity on the
+key: a new input `key_parity[7:0]`, one bit a field, and a key with a bad
+field gives its result as a key that met an uncorrectable node error would
+(valid, no hit, error, rule 0, its tag). The change was made as an ECO on
+release 1.0's routed top, so the partitions, their views and their GDS are
+release 1.0's, and `make` still builds release 1.0 exactly. The RTL, bench,
+model, case and constraint changes are patches in eco/ that make applies to
+a copy of the sources.
 
-Run 212 took release 1.0's build of run 210 through the ECO stage
-(flow/pcl_top_eco1, scripts of commit c63c44c) and gave SIGNOFF PASS for
-the ECO'd top (`signoff/pcl_top_eco1.toml`), with every own check passing
-on it and `signoff/pending` empty. On the same build, `make eco-handoff`
-and `make eco-handoff-check` wrote and read back release 1.1's views, and
-the partition's views came out equal to release 1.0's, file by file.
-`make signoff` from a clean checkout (both releases at once) and
-`signoff run --release` on the ECO configuration are run 213, which had not
-ended at this commit.
+Run 213 is the release: a clean checkout of commit e2b9ff7 with an empty
+build folder, `make signoff`, which rebuilt release 1.0, applied the ECO
+and gave SIGNOFF PASS for `pcl_field`, `pcl_top` and the ECO'd top
+(`signoff/pcl_top_eco1.toml`) with every own check passing on both tops and
+`signoff/pending` empty. On that build `make handoff`, `make eco-handoff`
+and their read-back checks passed, the partition's views of release 1.1
+equal release 1.0's file by file, and `signoff run --release` on the ECO
+configuration gave SIGNOFF PASS with nothing open. Every recorded figure
+equals that of runs 210 and 212 (runs/signoff.csv).
 
-Release 1.0 (commit e35d625, runs 210 and 211) is signed off and unchanged:
-SIGNOFF PASS for `pcl_field` and `pcl_top`, its hand-off written and read
-back.
+Release 1.0 (commit e35d625, runs 210 and 211) is signed off and unchanged.
 
 ## Targets and results
 
 Release 1.0's figures come from run 210 (commit e35d625) and release 1.1's
-from run 212, unless the row names another run. Figures through an SRAM
+from run 212, which run 213 (commit e2b9ff7) repeated figure for figure,
+unless the row names another run. Figures through an SRAM
 rest on its typical-only view and are estimates.
 
 | Target | Limit | Partition | Top, release 1.0 | Top, release 1.1 |
@@ -87,7 +85,7 @@ Closed:
   for release 1.0, twelve with the parity run for release 1.1, both
   simulators), and a unit bench of the ring node's held command.
 - Both levels from synthesis to GDS with scripted ECO stages, release 1.0
-  signed off, and ECO 1 on its routed top signed off with its own
+  signed off, and ECO 1 on its routed top signed off (run 213) with its own
   configuration, frozen table and goals. The own checks of `make signoff`
   run on both tops: floorplan checks, scan shift through every chain, the
   four-state check, flat timing at SS and FF in both modes, the drop of
@@ -97,11 +95,6 @@ Closed:
 
 Open:
 
-- Run 213: `make signoff` from a clean checkout of e2b9ff7 with an empty
-  build folder, which rebuilds release 1.0 and the ECO and signs off all
-  three, then release 1.1's hand-off and `signoff run --release` on
-  `signoff/pcl_top_eco1.toml`. Until it passes, release 1.1 rests on run
-  212 alone.
 - The bump pad (16 um) under the top's feed points is assumed, not taken
   from the package. With one feed point a bump (run 209) no partition copy
   exceeds 2.4% at peak power (worst 1.85%), but the top's own drop reaches
@@ -133,7 +126,7 @@ early sign-off of both levels and of release 1.1's synthesized top.
 `make signoff` rebuilds both levels of release 1.0 to GDS, applies ECO 1
 to its routed top, runs the whole sign-off of the partition, of release
 1.0's top and of release 1.1's, and then every own check on both tops
-(about three hours here). `make handoff` and `make handoff-check` write and
+(83 minutes in run 213). `make handoff` and `make handoff-check` write and
 read back release 1.0's views, and `make eco-handoff` and
 `make eco-handoff-check` release 1.1's. The ECO stage alone is
 `make eco-final` (about three minutes on release 1.0's routed top).
