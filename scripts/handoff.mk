@@ -153,9 +153,22 @@ endef
 
 export HANDOFF_FIELD_README HANDOFF_TOP_README
 
-.PHONY: handoff handoff-check
+.PHONY: handoff handoff-check handoff-release handoff-release-check
 
+# make handoff writes the views of both releases: release 1.0 into
+# $(HANDOFF_DIR) and release 1.1, the ECO'd top, into its own folder
+# (flow/pcl_top_eco1/eco1.mk). make handoff-check reads both back.
 handoff:
+	$(MAKE) handoff-release
+	$(MAKE) eco-handoff
+
+handoff-check:
+	$(MAKE) handoff-release-check
+	$(MAKE) eco-handoff-check
+
+# One release's views, from the final databases and folders that the
+# variables above name
+handoff-release:
 	@missing=0; \
 	for pair in $(HANDOFF_SOURCES); do \
 		view=$${pair%%:*}; source=$${pair#*:}; \
@@ -228,7 +241,7 @@ handoff:
 HANDOFF_CHECK_DIR ?= $(HANDOFF_WORK)/check
 HANDOFF_CHECK_ENV = LAYOUT_VIEW_CHECK=1 HANDOFF_DIR=$(HANDOFF_DIR)
 
-handoff-check:
+handoff-release-check:
 	rm -rf $(HANDOFF_CHECK_DIR) && mkdir -p $(HANDOFF_CHECK_DIR)
 	-@for corner in $(HANDOFF_CORNERS); do \
 		( CHECK_STEP=top CHECK_CORNER=$$corner CHECK_RESULT=$(HANDOFF_CHECK_DIR)/top_$$corner.txt $(HANDOFF_CHECK_ENV) \

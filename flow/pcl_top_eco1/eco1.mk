@@ -141,10 +141,10 @@ ECO_HANDOFF_ARGS = HANDOFF_DIR=$(ECO_HANDOFF_DIR) HANDOFF_WORK=$(BUILD_DIR)/hand
 
 .PHONY: eco-handoff eco-handoff-check
 eco-handoff:
-	$(MAKE) handoff $(ECO_HANDOFF_ARGS)
+	$(MAKE) handoff-release $(ECO_HANDOFF_ARGS)
 
 eco-handoff-check:
-	$(MAKE) handoff-check $(ECO_HANDOFF_ARGS)
+	$(MAKE) handoff-release-check $(ECO_HANDOFF_ARGS)
 	@test -d $(HANDOFF_DIR)/pcl_field || { echo "eco handoff: no release 1.0 hand-off in $(HANDOFF_DIR) to compare with"; exit 1; }
 	@diff -r -q $(HANDOFF_DIR)/pcl_field $(ECO_HANDOFF_DIR)/pcl_field \
 		&& echo "eco handoff: pcl_field views equal to release 1.0's, file by file" \
