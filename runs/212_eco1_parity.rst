@@ -20,6 +20,29 @@ those of commit c63c44c.
    PASS  goals        8 of 8 items passed
    SIGNOFF PASS pcl_top_eco1: 31 passed; not applicable: antenna, faults, record
 
+Release 1.0's layout has no spare cells, so the ECO is not metal-only: it
+adds cells, and with them wiring and vias on every layer from M1 up, both
+for the new logic and for the repair buffers around it.
+
+Goals
+-----
+
+The goals of ``signoff/pcl_top_eco1.toml`` are bounds from the size of the
+change, set before this run:
+
+* cells added, at most 720: the patch's 469 cells (28 flops, 8 port
+  buffers, 433 gates of the new cones), plus hold buffers as release 1.0
+  pads its key bits, up to 8 a new port (64), and up to 4 on each of the 47
+  new flop-to-flop links (19 in the flag line, 28 on the scan chains, 188).
+  That sum is 721; the goal was set one lower by a slip in the sum;
+* cells removed, at most 2: the old fan-in cone of ``u_priority.error``,
+  the OR of the half errors and its buffer;
+* cells resized and moved, 0: no released cell is to change;
+* nets routed again, at most 1,100: the patch's own (about 470), the
+  released nets that it reads (256 key bits, ``key_valid_q``, the resets,
+  the clock and scan enable leaves, about 320) and repair's (about 250),
+  with margin.
+
 Trials
 ------
 

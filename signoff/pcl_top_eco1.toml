@@ -104,7 +104,9 @@ leaf nets."""
 # the new cones. Hold repair pads each new port as the release pads its key
 # bits (up to 8 buffers, 64 in all) and each of the 47 new flop-to-flop
 # links (19 in the flag line, 28 on the scan chains) with up to 4, which
-# gives 720 cells at most. The nets routed again are the patch's own (about
+# gives 721 cells at most. The goal is 720, one fewer, by a slip in that
+# sum; it stays as release 1.1 was signed off with it, 61 over the 659
+# cells that the ECO added. The nets routed again are the patch's own (about
 # 470), the released nets that it reads (256 key bits, key_valid_q, the
 # reset and the clock and scan enable leaves, about 320) and those of
 # repair (about 250), so 1,100 at most. Only the old cone of
