@@ -52,7 +52,7 @@ half of the keys into errors.
    * - Kept
      - Why
    * - Every ``pcl_field`` view
-     - The partition is release 1.0's. ``make eco-handoff-check`` compares
+     - The partition is release 1.0's. ``make handoff-check`` compares
        its hand-off folder with release 1.0's file by file.
    * - Outline, every other pin, the bumps and the grid
      - The ECO moved no released pin or cell. The frozen check of its
@@ -62,17 +62,18 @@ half of the keys into errors.
      - Unchanged: 23 cycles, one key a cycle, the same host rules and
        reset windows
 
-Release 1.0's views are still built by ``make handoff`` into
-``build/handoff/``. ``make eco-handoff`` writes release 1.1's into
-``build/handoff_1.1/``, with the same folders and READMEs, and
-``make eco-handoff-check`` reads them back.
+``make handoff`` writes the views of both releases: release 1.0's into
+``build/handoff/`` as before, and release 1.1's into
+``build/handoff_1.1/``, with the same folders and READMEs.
+``make handoff-check`` reads both back. ``make eco-handoff`` and
+``make eco-handoff-check`` do the same for release 1.1 alone.
 
 Views
 -----
 
 ``make handoff``, run on the build that ``make signoff`` leaves, writes
-``build/handoff/pcl_top/`` and ``build/handoff/pcl_field/``, each with a
-README, and ``make handoff-check`` reads every view back once.
+``pcl_top/`` and ``pcl_field/``, each with a README, into each release's
+folder, and ``make handoff-check`` reads every view back once.
 
 .. list-table::
    :header-rows: 1

@@ -26,3 +26,4 @@ run,commit,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,note
 211,e35d625,pcl_top,release,74.9,0.0,7.0,0,0,3476,release 1.0 on the build of run 210: SIGNOFF PASS; hand-off written and read back
 212,c63c44c,pcl_top_eco1,signoff,75.3,0.0,4.9,0,0,3544,ECO 1 on the routed top of run 210: SIGNOFF PASS; 659 cells added 2 removed 0 moved; every own check passes
 213,e2b9ff7,pcl_top_eco1,release,75.3,0.0,4.9,0,0,3544,clean checkout: make signoff PASS for pcl_field pcl_top pcl_top_eco1 and every own check; both hand-offs read back; --release PASS
+214,a78fbb1,pcl_top_eco1,handoff,,,,,,,make handoff and make handoff-check on the build of run 213: both releases written and read back; pcl_field views equal

@@ -31,7 +31,9 @@ and gave SIGNOFF PASS for `pcl_field`, `pcl_top` and the ECO'd top
 and their read-back checks passed, the partition's views of release 1.1
 equal release 1.0's file by file, and `signoff run --release` on the ECO
 configuration gave SIGNOFF PASS with nothing open. Every recorded figure
-equals that of runs 210 and 212 (runs/signoff.csv).
+equals that of runs 210 and 212 (runs/signoff.csv). Since commit a78fbb1
+`make handoff` and `make handoff-check` write and read back both releases'
+views; run 214 ran them on run 213's build and both passed.
 
 Release 1.0 (commit e35d625, runs 210 and 211) is signed off and unchanged.
 
@@ -90,8 +92,8 @@ Closed:
   run on both tops: floorplan checks, scan shift through every chain, the
   four-state check, flat timing at SS and FF in both modes, the drop of
   every partition copy, and the endpoints of every timing exception.
-- Hand-off views of both releases (`make handoff`, `make eco-handoff`),
-  each read back.
+- Hand-off views of both releases (`make handoff`), each read back
+  (`make handoff-check`).
 
 Open:
 
@@ -127,8 +129,9 @@ early sign-off of both levels and of release 1.1's synthesized top.
 to its routed top, runs the whole sign-off of the partition, of release
 1.0's top and of release 1.1's, and then every own check on both tops
 (83 minutes in run 213). `make handoff` and `make handoff-check` write and
-read back release 1.0's views, and `make eco-handoff` and
-`make eco-handoff-check` release 1.1's. The ECO stage alone is
+read back the views of both releases, release 1.0's in build/handoff and
+release 1.1's in build/handoff_1.1 (`make eco-handoff` and
+`make eco-handoff-check` for release 1.1 alone). The ECO stage alone is
 `make eco-final` (about three minutes on release 1.0's routed top).
 
 The project needs the machine's `signoff` command (the sign-off of record;
