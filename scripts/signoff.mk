@@ -24,20 +24,24 @@ signoff-levels: field-gds field-views top-gds sram-views top-sources eco-gds eco
 
 own-checks: $(OWN_CHECKS)
 
-# Releases 1.0 and 1.1 rebuild byte for byte: their final netlists, DEF and
-# GDS against the hashes of the build that signed off release 1.1 (run 213).
-# make released-hashes RELEASED_BUILD=DIR writes the file from such a build.
+# Releases 1.0, 1.1 and 2.0 rebuild byte for byte: their final netlists,
+# DEF and GDS against the hashes of the build that signed off release 2.0
+# (run 306), whose files of releases 1.0 and 1.1 equal those of the build
+# that signed off release 1.1 (run 213). make released-hashes
+# RELEASED_BUILD=DIR writes the file from such a build.
 RELEASED_HASHES = signoff/released.sha256
 RELEASED_FILES = pcl_field/final/pcl_field.v pcl_field/final/pcl_field.def pcl_field/final/pcl_field.gds \
 	pcl_top/final/pcl_top.v pcl_top/final/pcl_top.def pcl_top/final/pcl_top.gds \
-	pcl_top_eco1/final/pcl_top.v pcl_top_eco1/final/pcl_top.def pcl_top_eco1/final/pcl_top.gds
+	pcl_top_eco1/final/pcl_top.v pcl_top_eco1/final/pcl_top.def pcl_top_eco1/final/pcl_top.gds \
+	pcl_field_1200/final/pcl_field.v pcl_field_1200/final/pcl_field.def pcl_field_1200/final/pcl_field.gds \
+	pcl_top_1200/final/pcl_top.v pcl_top_1200/final/pcl_top.def pcl_top_1200/final/pcl_top.gds
 
 .PHONY: released-hashes released-check
 
 released-hashes:
 	@test -n "$(RELEASED_BUILD)" || { echo "released-hashes: give RELEASED_BUILD"; exit 1; }
 	python3 scripts/release_hashes.py write --build $(RELEASED_BUILD) --hashes $(RELEASED_HASHES) \
-		--label "the build of run 213" $(RELEASED_FILES)
+		--label "the build of run 306" $(RELEASED_FILES)
 
-released-check: field-gds top-gds eco-gds
+released-check: field-gds top-gds eco-gds grade-build
 	python3 scripts/release_hashes.py check --build $(BUILD_DIR) --hashes $(RELEASED_HASHES)
