@@ -164,6 +164,7 @@ clean-field:
 
 include flow/pcl_top/top.mk
 include flow/pcl_top_eco1/eco1.mk
+include flow/pcl_top_eco2/eco2.mk
 include flow/grade.mk
 
 # ---------------------------------------------------------------------------
@@ -233,7 +234,7 @@ bench-check-top: sram-views
 	$(SIGNOFF) run signoff/pcl_top.toml --only $(BENCH_CHECKS) --out $(CHECK_DIR)/top_bench
 
 ci: lint bench-check bench-check-eco grade-bench-check node-check ci-flow field-equiv field-early top-early eco-early \
-	grade-early
+	eco2-early grade-early
 
 include scripts/checks.mk
 include tb/sim.mk

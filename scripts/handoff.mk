@@ -160,16 +160,19 @@ export HANDOFF_FIELD_README HANDOFF_TOP_README
 
 # make handoff writes the views of every release: release 1.0 into
 # $(HANDOFF_DIR), release 1.1, the ECO'd top, into its own folder
-# (flow/pcl_top_eco1/eco1.mk) and release 2.0, the 1.2 GHz grade, into
-# another (flow/grade.mk). make handoff-check reads them back.
+# (flow/pcl_top_eco1/eco1.mk), release 1.2, the grid ECO, into another
+# (flow/pcl_top_eco2/eco2.mk) and release 2.0, the 1.2 GHz grade, into a
+# fourth (flow/grade.mk). make handoff-check reads them back.
 handoff:
 	$(MAKE) handoff-release
 	$(MAKE) eco-handoff
+	$(MAKE) eco2-handoff
 	$(MAKE) grade-handoff
 
 handoff-check:
 	$(MAKE) handoff-release-check
 	$(MAKE) eco-handoff-check
+	$(MAKE) eco2-handoff-check
 	$(MAKE) grade-handoff-check
 
 # One release's views, from the final databases and folders that the

@@ -3,23 +3,24 @@
 SIGNOFF_DIR = $(BUILD_DIR)/signoff
 
 # Each level's sign-off, one after the other, and then every own check:
-# the 1.2 GHz grade first (flow/grade.mk), then release 1.0's two levels and
-# the ECO'd top of release 1.1. The sub-make keeps going past a failure, so
+# the 1.2 GHz grade first (flow/grade.mk), then release 1.0's two levels,
+# the ECO'd top of release 1.1 and the grid ECO of release 1.2. The sub-make keeps going past a failure, so
 # every item is reported, and fails at the end if anything failed.
 # SIGNOFF_FLAGS=--record renews the recorded figures in runs/signoff.csv.
 OWN_CHECKS = released-check field-check top-check field-scan top-scan xcheck-rtl xcheck-netlist flat-timing \
-	ir-instances exception-endpoints $(ECO_OWN_CHECKS)
+	ir-instances exception-endpoints $(ECO_OWN_CHECKS) $(ECO2_OWN_CHECKS)
 
 .PHONY: signoff signoff-levels own-checks
 
 signoff:
 	$(MAKE) -k grade-signoff-levels grade-own-checks signoff-levels own-checks
 
-signoff-levels: field-gds field-views top-gds sram-views top-sources eco-gds eco-sources
+signoff-levels: field-gds field-views top-gds sram-views top-sources eco-gds eco-sources eco2-gds eco2-sources
 	status=0; \
 	$(SIGNOFF) run signoff/pcl_field.toml --out $(SIGNOFF_DIR)/pcl_field $(SIGNOFF_FLAGS) || status=1; \
 	$(SIGNOFF) run signoff/pcl_top.toml --out $(SIGNOFF_DIR)/pcl_top $(SIGNOFF_FLAGS) || status=1; \
 	$(SIGNOFF) run signoff/pcl_top_eco1.toml --out $(SIGNOFF_DIR)/pcl_top_eco1 $(SIGNOFF_FLAGS) || status=1; \
+	$(SIGNOFF) run signoff/pcl_top_eco2.toml --out $(SIGNOFF_DIR)/pcl_top_eco2 $(SIGNOFF_FLAGS) || status=1; \
 	exit $$status
 
 own-checks: $(OWN_CHECKS)
