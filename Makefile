@@ -234,7 +234,7 @@ bench-check-top: sram-views
 	$(SIGNOFF) run signoff/pcl_top.toml --only $(BENCH_CHECKS) --out $(CHECK_DIR)/top_bench
 
 ci: lint bench-check bench-check-eco grade-bench-check node-check ci-flow field-equiv field-early top-early eco-early \
-	eco2-early grade-early
+	eco2-early eco2-checks-selftest grade-early
 
 include scripts/checks.mk
 include tb/sim.mk

@@ -1,8 +1,8 @@
 # Flat timing of the classifier top, every partition copy in full
 #   sta -exit flat_timing.tcl       one corner and mode, from make flat-timing
-#   tclsh flat_timing.tcl summary REPORT...
+#   tclsh flat_timing.tcl summary ?-hold_margin PS? REPORT...
 
-proc summarize {reports} {
+proc summarize {reports {hold_margin 0}} {
   set failed 0
   puts [format "%-12s %12s %12s %12s" run "setup (ps)" "TNS (ps)" "hold (ps)"]
   foreach report $reports {
@@ -18,18 +18,24 @@ proc summarize {reports} {
       incr failed
       continue
     }
-    set verdict [expr {$setup < 0 || $hold < 0 ? "FAIL" : "pass"}]
+    set verdict [expr {$setup < 0 || $hold < $hold_margin ? "FAIL" : "pass"}]
     if {$verdict eq "FAIL"} {
       incr failed
     }
     puts [format "%-12s %12.1f %12.1f %12.1f  %s" $run $setup $tns $hold $verdict]
   }
-  puts [expr {$failed ? "flat timing: FAIL ($failed of [llength $reports])" : "flat timing: pass"}]
+  set bound [expr {$hold_margin ? " (hold at least $hold_margin ps)" : ""}]
+  puts [expr {$failed ? "flat timing: FAIL ($failed of [llength $reports])$bound" : "flat timing: pass$bound"}]
   return $failed
 }
 
 if {[info exists argv0] && [lindex $argv 0] eq "summary"} {
-  exit [expr {[summarize [lrange $argv 1 end]] ? 1 : 0}]
+  set reports [lrange $argv 1 end]
+  set hold_margin 0
+  if {[lindex $reports 0] eq "-hold_margin"} {
+    set reports [lassign $reports -> hold_margin]
+  }
+  exit [expr {[summarize $reports $hold_margin] ? 1 : 0}]
 }
 
 set corner $::env(FLAT_CORNER)

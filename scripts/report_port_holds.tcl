@@ -18,6 +18,10 @@ set groups {
   ring_out   out {ring_out_*}
   scan_in    in  {scan_in[*]}
   scan_out   out {scan_out[*]}
+  scan_en    in  {scan_en}
+  test_mode  in  {test_mode}
+  rst_n      in  {rst_n}
+  ring_rst_n in  {ring_rst_n}
 }
 
 proc worst_path {delay corner direction ports} {

@@ -104,10 +104,12 @@ clock tree are release 1.1's, and no pin moves."""
 # Size of the ECO
 # No cell may be added, removed, resized or moved. The nets routed again
 # are those that the splice counts (build/pcl_top_eco2/splice/splice.txt):
-# the 33 data nets whose wires come within a layer's spacing of a drop's
-# strap or stack (flow/pcl_top_eco2/grid.tcl), and the 11 that the router
-# then found in a violation with a stack (flow/pcl_top_eco2/reroute.tcl,
-# its first round), 44 in all. Clock nets are never among them.
+# the 45 data nets whose wires come within a layer's spacing of a drop's
+# strap or stack (flow/pcl_top_eco2/grid.tcl), and the 12 held data nets
+# that the router found in a violation with a stack in its first round and
+# routed too (flow/pcl_top_eco2/reroute.tcl), 57 in all. Sign-off counts
+# the two supply nets as well, whose wiring is the new grid: 59. Clock nets
+# are never among them.
 [[goal]]
 figure = "cells_added"
 max = 0
@@ -126,4 +128,40 @@ max = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max = 44
+max = 59
+
+# Hold and clock arrival
+# No cell may mend hold, so the ECO keeps its own margin of 2 ps at FF in
+# both modes (release 1.1 signed off with +4.9 ps). The clock wiring is
+# release 1.1's, but the wider M8 and M9 above the M7 clock trunks add
+# capacitance to them: the mean arrival of each clock may move by 3 ps at
+# most from release 1.1's (0.3471 and 0.3052 ns at FF, 0.5599 and 0.4863 ns
+# at SS, runs 213 and 306), against the 1 to 2.5 ps that the layout flow's
+# own timing shows.
+[[goal]]
+figure = "hold_slack_func_FF_ns"
+min = 0.002
+
+[[goal]]
+figure = "hold_slack_shift_FF_ns"
+min = 0.002
+
+[[goal]]
+figure = "clock_arrival_clk_func_FF_ns"
+min = 0.3441
+max = 0.3501
+
+[[goal]]
+figure = "clock_arrival_ring_clk_func_FF_ns"
+min = 0.3022
+max = 0.3082
+
+[[goal]]
+figure = "clock_arrival_clk_func_SS_ns"
+min = 0.5569
+max = 0.5629
+
+[[goal]]
+figure = "clock_arrival_ring_clk_func_SS_ns"
+min = 0.4833
+max = 0.4893

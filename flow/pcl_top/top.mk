@@ -123,6 +123,8 @@ $(TOP_PICTURE): $(TOP_DIR)/picture.key
 # -path finds no instance of a linked hierarchy, so OpenSTA runs it.
 STA ?= sta
 FLAT_DIR ?= $(TOP_DIR)/flat
+# Hold that every flat run must keep, in ps
+FLAT_HOLD_MARGIN ?= 0
 FLAT_RUNS = func_SS func_FF shift_SS shift_FF
 FLAT_TOP_NETLIST ?= $(TOP_FINAL)/pcl_top.v
 FLAT_TOP_SPEF ?= $(TOP_FINAL)/pcl_top.spef
@@ -140,7 +142,7 @@ flat-timing:
 		$(STA) -no_splash -exit scripts/flat_timing.tcl > $(FLAT_DIR)/$$run.log 2>&1 \
 		|| echo "flat timing: $$run failed, see $(FLAT_DIR)/$$run.log" ) & \
 	done; wait
-	@tclsh scripts/flat_timing.tcl summary $(foreach run,$(FLAT_RUNS),$(FLAT_DIR)/$(run).rpt) \
+	@tclsh scripts/flat_timing.tcl summary -hold_margin $(FLAT_HOLD_MARGIN) $(foreach run,$(FLAT_RUNS),$(FLAT_DIR)/$(run).rpt) \
 		> $(FLAT_DIR)/summary.txt; status=$$?; cat $(FLAT_DIR)/summary.txt; exit $$status
 
 # Static drop of every partition copy: its own drop added to the top's at

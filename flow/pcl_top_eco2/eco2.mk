@@ -17,14 +17,14 @@ ECO2_SOURCES = signoff/pcl_top_eco2.sources.toml
 
 # Release 1.1's drop map with one feed point a bump, from which the drop
 # sites come: cells above this drop, in percent of the supply, get a drop
-ECO2_SITE_THRESHOLD = 1.7
+ECO2_SITE_THRESHOLD = 1.6
 ECO2_SUPPLY_VOLTS = 0.7
 
 ECO2_ENV = RESULTS_DIR=$(ECO2_DIR)/layout FINAL_DIR=$(ECO2_FINAL) DESIGN_NAME=pcl_top SDC_FILE=$(ECO_SDC) \
 	FIELD_LEF=$(TOP_FIELD_LEF) FIELD_LIB=$(FIELD_LIB) FIELD_FAST_LIB=$(FIELD_FAST_LIB) \
 	START_DB=$(ECO_FINAL)/pcl_top.odb DROP_SITES=$(ECO2_SITES) ECO2_GRID_DIR=$(ECO2_GRID) \
 	ECO2_GRID_DEF=$(ECO2_GRID)/grid.def ECO2_MET_NETS=$(ECO2_GRID)/met_nets.txt ECO2_REROUTE_DIR=$(ECO2_REROUTE) \
-	ECO2_SPLICED_DEF=$(ECO2_SPLICE)/pcl_top.def
+	ECO2_SPLICED_DEF=$(ECO2_SPLICE)/pcl_top.def ECO2_ROUTED_NETS=$(ECO2_REROUTE)/routed_nets.txt
 ECO2_FLOW = flow/pcl_top_eco2/setup.tcl flow/pcl_top_eco2/grid_procs.tcl $(filter-out $(TOP_SDC),$(TOP_FLOW)) $(ECO_SDC)
 
 .PHONY: eco2-grid eco2-reroute eco2-final eco2-gds eco2-sources
@@ -88,14 +88,18 @@ $(ECO2_DIR)/power_sources.toml: $(ECO2_FINAL)/pcl_top.def flow/pcl_top/bump_sour
 ECO2_SIGNOFF_OUT = $(BUILD_DIR)/signoff/pcl_top_eco2
 ECO2_CHECKS = $(ECO2_DIR)/checks
 
+# The ECO's own hold margin at FF, in ps, in both modes, at the top (the
+# stage and the goals of signoff/pcl_top_eco2.toml) and in flat timing
+ECO2_HOLD_MARGIN = 2.0
+
 .PHONY: eco2-signoff eco2-own-checks eco2-top-scan eco2-xcheck-netlist eco2-flat-timing eco2-ir-instances \
-	eco2-exception-endpoints eco2-clock-wiring eco2-netlist eco2-supply eco2-drop-map eco2-early
+	eco2-exception-endpoints eco2-clock-wiring eco2-netlist eco2-supply eco2-early
 
 eco2-signoff: eco2-gds eco2-sources sram-views top-sources field-views
 	$(SIGNOFF) run signoff/pcl_top_eco2.toml --out $(ECO2_SIGNOFF_OUT) $(SIGNOFF_FLAGS)
 
 ECO2_OWN_CHECKS = eco2-clock-wiring eco2-netlist eco2-top-scan eco2-xcheck-netlist eco2-flat-timing \
-	eco2-ir-instances eco2-exception-endpoints eco2-supply eco2-drop-map
+	eco2-ir-instances eco2-exception-endpoints eco2-supply
 
 eco2-own-checks: $(ECO2_OWN_CHECKS)
 
@@ -119,7 +123,7 @@ eco2-xcheck-netlist: eco-sources $(ECO2_FINAL)/pcl_top.def
 
 eco2-flat-timing: $(ECO2_FINAL)/pcl_top.def
 	$(MAKE) flat-timing FLAT_DIR=$(ECO2_DIR)/flat FLAT_TOP_NETLIST=$(ECO2_FINAL)/pcl_top.v \
-		FLAT_TOP_SPEF=$(ECO2_FINAL)/pcl_top.spef FLAT_SDC=$(ECO_SDC)
+		FLAT_TOP_SPEF=$(ECO2_FINAL)/pcl_top.spef FLAT_SDC=$(ECO_SDC) FLAT_HOLD_MARGIN=$(ECO2_HOLD_MARGIN)
 
 eco2-exception-endpoints: $(ECO2_FINAL)/pcl_top.def
 	$(MAKE) exception-endpoints EXCEPTION_DIR=$(ECO2_DIR)/exceptions EXCEPTION_TOP_NETLIST=$(ECO2_FINAL)/pcl_top.v \
@@ -128,53 +132,70 @@ eco2-exception-endpoints: $(ECO2_FINAL)/pcl_top.def
 # Every partition copy, both levels added, from sign-off's drop with one
 # feed point a bump
 eco2-ir-instances: $(ECO2_FINAL)/pcl_top.def
+	@test $(ECO2_SIGNOFF_OUT)/report.json -nt $(ECO2_FINAL)/pcl_top.def \
+		|| { echo "eco2 ir instances: no sign-off of the final top newer than its DEF in $(ECO2_SIGNOFF_OUT)"; exit 1; }
 	$(MAKE) ir-instances TOP_IR_DIR=$(ECO2_SIGNOFF_OUT)/ir IR_TOP_DEF=$(ECO2_FINAL)/pcl_top.def \
 		IR_OUT=$(ECO2_DIR)/ir_instances
 
-# Sign-off's power and drop check on ECO 2's layouts in the cases that its
-# own sign-off does not judge, each from a scratch copy of the configuration
-# with other sources and the partition's power of its own sign-off (a run
-# of power and drop alone counts a partition copy at zero): the final top
-# at the assumed 16 um pad, and the grid step's layout, before the reroute,
-# in both feed cases. Each fails above the top's limit of 1.8%. The pad
-# case also gives every copy's drop at peak and 1.25 times peak.
+# Sign-off's power and drop check in the cases that ECO 2's own sign-off
+# does not judge, each from a scratch copy of a configuration with other
+# sources and the partition's power of its own sign-off (a run of power and
+# drop alone counts a partition copy at zero), side by side: the final top
+# at the assumed 16 um pad, the grid step's layout, before the reroute, in
+# both feed cases, and release 1.1's top with one feed point a bump, whose
+# drop map gives the drop sites. The first three fail above the top's limit
+# of 1.8%. The pad case also gives every copy's drop at peak and 1.25 times
+# peak.
 ECO2_FIELD_REPORT = $(SIGNOFF_DIR)/pcl_field/report.json
+ECO2_MAP = $(ECO2_DIR)/drop_map
 
-define eco2_drop_run
-	tclsh flow/pcl_top/bump_sources.tcl -pad $(3) flow/pcl_top/bumps.txt $(2) $(ECO2_CHECKS)/$(1)/sources.toml
-	power=$$(python3 scripts/field_power.py $(ECO2_FIELD_REPORT)) || exit 1; \
-	{ sed -e 's|"$(ECO2_SOURCES)"|"$(ECO2_CHECKS)/$(1)/sources.toml"|' -e 's|^def = .*|def = "$(2)"|' \
-		signoff/pcl_top_eco2.toml; printf '\n[power]\nmacro_mw.pcl_field = %s\n' $$power; } \
-		> $(ECO2_CHECKS)/$(1)/pcl_top_eco2_$(1).toml
-	grep -q '^def = "$(2)"' $(ECO2_CHECKS)/$(1)/pcl_top_eco2_$(1).toml \
-		&& grep -q '"$(ECO2_CHECKS)/$(1)/sources.toml"' $(ECO2_CHECKS)/$(1)/pcl_top_eco2_$(1).toml \
-		|| { echo "eco2 drop: the scratch configuration of $(1) does not name its layout and sources"; exit 1; }
-	$(SIGNOFF) run $(ECO2_CHECKS)/$(1)/pcl_top_eco2_$(1).toml --only power,ir --out $(ECO2_CHECKS)/$(1)/signoff \
-		> $(ECO2_CHECKS)/$(1)/signoff.log 2>&1
-endef
+.PHONY: eco2-drop-pad eco2-drop-grid_single eco2-drop-grid_pad eco2-drop-map
 
-eco2-supply: $(ECO2_FINAL)/pcl_top.def $(ECO2_GRID)/grid.def
-	rm -rf $(ECO2_CHECKS)/pad $(ECO2_CHECKS)/grid_single $(ECO2_CHECKS)/grid_pad
-	mkdir -p $(ECO2_CHECKS)/pad $(ECO2_CHECKS)/grid_single $(ECO2_CHECKS)/grid_pad
+eco2-supply: $(ECO2_FINAL)/pcl_top.def $(ECO2_GRID)/grid.def eco-gds
 	status=0; \
-	( $(call eco2_drop_run,pad,$(ECO2_FINAL)/pcl_top.def,16) ) & pad=$$!; \
-	( $(call eco2_drop_run,grid_single,$(ECO2_GRID)/grid.def,0) ) & single=$$!; \
-	( $(call eco2_drop_run,grid_pad,$(ECO2_GRID)/grid.def,16) ) & both=$$!; \
-	wait $$pad || status=1; wait $$single || status=1; wait $$both || status=1; \
+	$(MAKE) -j 4 -k eco2-drop-pad eco2-drop-grid_single eco2-drop-grid_pad eco2-drop-map || status=1; \
 	for case in pad grid_single grid_pad; do \
 		echo "eco2 drop, $$case:"; grep -h 'drop/\|SIGNOFF' $(ECO2_CHECKS)/$$case/signoff.log; \
 	done; \
+	echo "eco2 drop map, release 1.1 with one feed point a bump:"; grep -h 'drop/\|SIGNOFF' $(ECO2_MAP)/signoff.log; \
 	exit $$status
 	$(MAKE) ir-instances TOP_IR_DIR=$(ECO2_CHECKS)/pad/signoff/ir IR_TOP_DEF=$(ECO2_FINAL)/pcl_top.def \
 		IR_OUT=$(ECO2_DIR)/ir_instances_pad
+	python3 flow/pcl_top_eco2/drop_sites.py --ir $(ECO2_MAP)/signoff/ir --supply $(ECO2_SUPPLY_VOLTS) \
+		--threshold $(ECO2_SITE_THRESHOLD) --source "release 1.1's top with one feed point a bump" \
+		--out $(ECO2_MAP)/drop_sites.txt
+	diff $(ECO2_SITES) $(ECO2_MAP)/drop_sites.txt \
+		&& echo "eco2 drop map: the committed drop sites equal those made from release 1.1's drop map" \
+		|| { echo "eco2 drop map: $(ECO2_SITES) differs from the sites made again"; exit 1; }
 
-# The drop sites from release 1.1's drop map with one feed point a bump,
-# made again and compared with the committed ones. Release 1.1 misses 1.8%
-# in that case, so sign-off's verdict there is FAIL; the map is read only
-# if the drop check ran to its end.
-ECO2_MAP = $(ECO2_DIR)/drop_map
+# One case: the layout, its sources' pad and the configuration it copies
+eco2-drop-pad eco2-drop-grid_single eco2-drop-grid_pad: case = $(patsubst eco2-drop-%,%,$@)
+eco2-drop-pad: ECO2_CASE_DEF = $(ECO2_FINAL)/pcl_top.def
+eco2-drop-pad: ECO2_CASE_PAD = 16
+eco2-drop-grid_single: ECO2_CASE_DEF = $(ECO2_GRID)/grid.def
+eco2-drop-grid_single: ECO2_CASE_PAD = 0
+eco2-drop-grid_pad: ECO2_CASE_DEF = $(ECO2_GRID)/grid.def
+eco2-drop-grid_pad: ECO2_CASE_PAD = 16
 
-eco2-drop-map: eco-gds
+eco2-drop-pad eco2-drop-grid_single eco2-drop-grid_pad:
+	rm -rf $(ECO2_CHECKS)/$(case) && mkdir -p $(ECO2_CHECKS)/$(case)
+	tclsh flow/pcl_top/bump_sources.tcl -pad $(ECO2_CASE_PAD) flow/pcl_top/bumps.txt $(ECO2_CASE_DEF) \
+		$(ECO2_CHECKS)/$(case)/sources.toml
+	power=$$(python3 scripts/field_power.py $(ECO2_FIELD_REPORT)) || exit 1; \
+	{ sed -e 's|"$(ECO2_SOURCES)"|"$(ECO2_CHECKS)/$(case)/sources.toml"|' -e 's|^def = .*|def = "$(ECO2_CASE_DEF)"|' \
+		signoff/pcl_top_eco2.toml; printf '\n[power]\nmacro_mw.pcl_field = %s\n' $$power; } \
+		> $(ECO2_CHECKS)/$(case)/pcl_top_eco2_$(case).toml
+	grep -q '^def = "$(ECO2_CASE_DEF)"' $(ECO2_CHECKS)/$(case)/pcl_top_eco2_$(case).toml \
+		&& grep -q '"$(ECO2_CHECKS)/$(case)/sources.toml"' $(ECO2_CHECKS)/$(case)/pcl_top_eco2_$(case).toml \
+		|| { echo "eco2 drop: the scratch configuration of $(case) does not name its layout and sources"; exit 1; }
+	$(SIGNOFF) run $(ECO2_CHECKS)/$(case)/pcl_top_eco2_$(case).toml --only power,ir --out $(ECO2_CHECKS)/$(case)/signoff \
+		> $(ECO2_CHECKS)/$(case)/signoff.log 2>&1
+
+# The drop sites come from release 1.1's drop map with one feed point a
+# bump, made again here and compared with the committed ones. Release 1.1
+# misses 1.8% in that case, so sign-off's verdict is FAIL (exit 1); the map
+# is read only if the check ran to a verdict.
+eco2-drop-map:
 	rm -rf $(ECO2_MAP) && mkdir -p $(ECO2_MAP)
 	tclsh flow/pcl_top/bump_sources.tcl -pad 0 flow/pcl_top/bumps.txt $(ECO_FINAL)/pcl_top.def $(ECO2_MAP)/sources.toml
 	power=$$(python3 scripts/field_power.py $(ECO2_FIELD_REPORT)) || exit 1; \
@@ -184,14 +205,9 @@ eco2-drop-map: eco-gds
 		|| { echo "eco2 drop map: the scratch configuration does not name its sources"; exit 1; }
 	$(SIGNOFF) run $(ECO2_MAP)/pcl_top_eco1_single_feed.toml --only power,ir --out $(ECO2_MAP)/signoff \
 		> $(ECO2_MAP)/signoff.log 2>&1; \
-	status=$$?; grep -h 'drop/\|SIGNOFF' $(ECO2_MAP)/signoff.log; \
-	test $$status -le 1 || { echo "eco2 drop map: sign-off did not run to a verdict"; exit 1; }
-	python3 flow/pcl_top_eco2/drop_sites.py --ir $(ECO2_MAP)/signoff/ir --supply $(ECO2_SUPPLY_VOLTS) \
-		--threshold $(ECO2_SITE_THRESHOLD) --source "release 1.1's top with one feed point a bump" \
-		--out $(ECO2_MAP)/drop_sites.txt
-	diff $(ECO2_SITES) $(ECO2_MAP)/drop_sites.txt \
-		&& echo "eco2 drop map: the committed drop sites equal those made from release 1.1's drop map" \
-		|| { echo "eco2 drop map: $(ECO2_SITES) differs from the sites made again"; exit 1; }
+	test $$? -le 1 || { echo "eco2 drop map: sign-off did not run to a verdict"; exit 1; }
+	test -s $(ECO2_MAP)/signoff/ir/VDD.voltage.csv -a -s $(ECO2_MAP)/signoff/ir/VSS.voltage.csv \
+		|| { echo "eco2 drop map: no drop map in $(ECO2_MAP)/signoff/ir"; exit 1; }
 
 # Landing check of the configuration: early sign-off of release 1.1's
 # synthesized netlist under ECO 2's configuration
@@ -211,12 +227,19 @@ ECO2_HANDOFF_ARGS = HANDOFF_DIR=$(ECO2_HANDOFF_DIR) HANDOFF_WORK=$(BUILD_DIR)/ha
 	HANDOFF_BUMPS="flow/pcl_top/bumps.txt $(ECO2_SOURCES) $(ECO2_CHECKS)/pad/sources.toml"
 
 .PHONY: eco2-handoff eco2-handoff-check
+ECO2_HANDOFF_TOP = $(ECO2_HANDOFF_DIR)/pcl_top
+
 eco2-handoff:
 	$(MAKE) handoff-release $(ECO2_HANDOFF_ARGS)
-	mkdir -p $(ECO2_HANDOFF_DIR)/pcl_top/supply/ir_pad
-	cp -r $(ECO2_DIR)/ir_instances_pad/. $(ECO2_HANDOFF_DIR)/pcl_top/supply/ir_pad/
-	mv $(ECO2_HANDOFF_DIR)/pcl_top/supply/sources.toml $(ECO2_HANDOFF_DIR)/pcl_top/supply/pcl_top_pad16.sources.toml
-	printf '%s\n' "$$ECO2_HANDOFF_NOTE" >> $(ECO2_HANDOFF_DIR)/pcl_top/README.txt
+	mkdir -p $(ECO2_HANDOFF_TOP)/supply/ir_pad
+	cp -r $(ECO2_DIR)/ir_instances_pad/. $(ECO2_HANDOFF_TOP)/supply/ir_pad/
+	mv $(ECO2_HANDOFF_TOP)/supply/sources.toml $(ECO2_HANDOFF_TOP)/supply/pcl_top_pad16.sources.toml
+	python3 scripts/changed_layers.py --lef $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+		--before $(ECO_FINAL)/pcl_top.def --after $(ECO2_FINAL)/pcl_top.def > $(ECO2_HANDOFF_TOP)/changed_layers.txt
+	cp $(ECO2_REROUTE)/routed_nets.txt $(ECO2_HANDOFF_TOP)/rerouted_nets.txt
+	printf '%s\n' "$$ECO2_GRID_NOTE" >> $(ECO2_HANDOFF_TOP)/supply/grid.txt
+	sed -i '/^Supply$$/,$$d' $(ECO2_HANDOFF_TOP)/README.txt
+	printf '%s\n' "$$ECO2_HANDOFF_NOTE" >> $(ECO2_HANDOFF_TOP)/README.txt
 
 eco2-handoff-check:
 	$(MAKE) handoff-release-check $(ECO2_HANDOFF_ARGS)
@@ -227,29 +250,62 @@ eco2-handoff-check:
 	@test -f $(ECO_HANDOFF_DIR)/pcl_top/pcl_top.lef || { echo "eco2 handoff: no release 1.1 hand-off in $(ECO_HANDOFF_DIR) to compare with"; exit 1; }
 	$(PYTHON_EXE) scripts/check_views.py pins $(ECO2_HANDOFF_DIR)/pcl_top/pcl_top.lef $(ECO_HANDOFF_DIR)/pcl_top/pcl_top.lef
 	python3 scripts/compare_netlists.py $(ECO_HANDOFF_DIR)/pcl_top/pcl_top.v $(ECO2_HANDOFF_DIR)/pcl_top/pcl_top.v
-	@for file in supply/ir_pad/drop_summary.csv supply/pcl_top_pad16.sources.toml supply/pcl_top_eco2.sources.toml supply/grid.txt; do \
-		test -s $(ECO2_HANDOFF_DIR)/pcl_top/$$file || { echo "eco2 handoff: missing $$file"; exit 1; }; done
-	@echo "eco2 handoff: both feed cases' sources and drop maps are in the hand-off"
+	@for file in supply/ir_pad/drop_summary.csv supply/pcl_top_pad16.sources.toml supply/pcl_top_eco2.sources.toml \
+		supply/grid.txt changed_layers.txt rerouted_nets.txt; do \
+		test -s $(ECO2_HANDOFF_TOP)/$$file || { echo "eco2 handoff: missing $$file"; exit 1; }; done
+	@grep -q '^Feed points of release 1.2' $(ECO2_HANDOFF_TOP)/supply/grid.txt \
+		&& grep -q '^Release 1.2' $(ECO2_HANDOFF_TOP)/README.txt && grep -q '^M9 ' $(ECO2_HANDOFF_TOP)/changed_layers.txt \
+		|| { echo "eco2 handoff: the feed case, the release note or the layer list is missing"; exit 1; }
+	@echo "eco2 handoff: both feed cases' sources and drop maps, the feed case, the changed layers and nets are in the hand-off"
 
 define ECO2_HANDOFF_NOTE
+Supply
+------
+
+Supply enters only at the package bumps, on the M9 straps under them.
+Release 1.2 is signed off with one feed point a bump, the case that does
+not rest on the bump pad, which the package has not given yet.
+
+| File                              | Contents                                  |
+|-----------------------------------|-------------------------------------------|
+| supply/grid.txt                   | every bump with its net and place, the    |
+|                                   | top's straps on M3 to M9 and the          |
+|                                   | partition's grid on M5 and M6             |
+| supply/bumps.txt                  | bump array: pitch, first bump, net of     |
+|                                   | each column, landing layer and pad        |
+| supply/pcl_top_eco2.sources.toml  | one feed point a bump, on the M9 strap    |
+|                                   | of its net at the bump's centre, as       |
+|                                   | sign-off reads them                       |
+| supply/pcl_top_pad16.sources.toml | feed points spread over an assumed 16 um  |
+|                                   | pad                                       |
+| supply/ir/                        | static drop of each partition copy, the   |
+|                                   | top's and its own added, one feed point a |
+|                                   | bump                                      |
+| supply/ir_pad/                    | the same at the 16 um pad                 |
 
 Release 1.2
 -----------
 
 This top is release 1.1's with a new supply grid, made in metal and vias
-only: every cell, its place and the netlist are release 1.1's, and so are
-the signal pins. The M8 and M9 straps are wider and more (2.0 um M8 at a
-6.0 um pair pitch, eleven 1.9 um M9 straps a bump column), M7 drops with
-via stacks tie M8 to the rails in the spine's west end, and the data nets
-that a drop met were routed again. Clock wiring is release 1.1's.
-
-The feed points follow the new M9 straps. supply/pcl_top_eco2.sources.toml
-feeds each bump at one point, the case that sign-off judged;
-supply/pcl_top_pad16.sources.toml spreads each over the assumed 16 um pad.
-supply/ir holds each partition copy's drop in the first case, supply/ir_pad
-in the second.
+only. Every cell, its place and the netlist are release 1.1's, and so are
+the signal pins and the clock wiring. The M8 and M9 straps are wider and
+more (2.0 um M8 at a 6.0 um pair pitch, eleven 1.9 um M9 straps a bump
+column), M7 drops with via stacks tie M8 to the rails in the spine's west
+end, and the data nets that a drop met were routed again
+(rerouted_nets.txt). changed_layers.txt counts the shapes that differ from
+release 1.1 on each layer. The rerouted nets' new pin vias touch M1 and V1,
+so every metal and via mask from M1 to M9 changes and the base layers stay.
 endef
 export ECO2_HANDOFF_NOTE
+
+define ECO2_GRID_NOTE
+
+Feed points of release 1.2
+  Sign-off feeds each bump at one point, on the M9 strap of its net at the
+  bump's centre (pcl_top_eco2.sources.toml). The pad above is the assumed
+  one, judged as an own check (pcl_top_pad16.sources.toml).
+endef
+export ECO2_GRID_NOTE
 
 # Worst hold at FF and setup at SS of each port group and of key_parity,
 # in both modes, on release 1.1's top and on release 1.2's
@@ -290,3 +346,9 @@ doc/images/pcl_top_eco2_layout.png: $(ECO2_DIR)/picture.key
 		|| { tail -20 $(ECO2_DIR)/picture_west_$$release.log; exit 1; }; \
 		test -s doc/images/pcl_top_eco2_west_$$release.png || { echo "no picture of the west end of release $$release"; exit 1; }; \
 	done
+
+# The comparison scripts of release 1.2 on small inputs of their own, good
+# and bad, for CI, which builds no layout
+.PHONY: eco2-checks-selftest
+eco2-checks-selftest:
+	python3 scripts/eco2_checks_selftest.py

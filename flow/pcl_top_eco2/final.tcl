@@ -50,6 +50,62 @@ foreach corner $corners {
   report_checks -path_delay max -corner $corner -group_path_count 5 -format end >> $report
   report_checks -path_delay min -corner $corner -group_path_count 5 -format end >> $report
 }
+# Routed nets beside clock wires
+# Every net that the ECO routed again must keep a clock net's non-default
+# spacing from that net's wires on M3 to M7, as the keep-outs of the
+# reroute make it. Closer pairs on M2, beside the cells' pins, are listed.
+source [file join $eco2_dir grid_procs.tcl]
+set routed {}
+set file [open $::env(ECO2_ROUTED_NETS)]
+foreach name [split [string trim [read $file]] \n] {
+  lappend routed [[ord::get_db_block] findNet $name]
+}
+close $file
+set tech [ord::get_db_tech]
+set near [open $final_dir/clock_spacing.rpt w]
+set close_upper 0
+foreach clock [[ord::get_db_block] getNets] {
+  set rule [$clock getNonDefaultRule]
+  if {[$clock getSigType] ne "CLOCK" || $rule eq "NULL"} {
+    continue
+  }
+  set gaps [dict create]
+  foreach layer_rule [$rule getLayerRules] {
+    set layer [[$layer_rule getLayer] getName]
+    if {$layer in {M2 M3 M4 M5 M6 M7}} {
+      dict set gaps $layer [$layer_rule getSpacing]
+    }
+  }
+  set clock_box [[$clock getWire] getBBox]
+  set clock_area [list [$clock_box xMin] [$clock_box yMin] [$clock_box xMax] [$clock_box yMax]]
+  set clock_shapes ""
+  foreach net $routed {
+    set box [[$net getWire] getBBox]
+    if {![bbox_near [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] $clock_area [dbu 0.2]]} {
+      continue
+    }
+    if {$clock_shapes eq ""} {
+      set clock_shapes [wire_boxes $clock [dict keys $gaps]]
+    }
+    foreach shape [wire_boxes $net [dict keys $gaps]] {
+      foreach other $clock_shapes {
+        set layer [lindex $shape 0]
+        if {[lindex $other 0] eq $layer && [box_gap $shape $other] < [dict get $gaps $layer]} {
+          puts $near [format "%s %s %s gap %.3f um" [$net getName] [$clock getName] $layer [um [box_gap $shape $other]]]
+          if {$layer ne "M2"} {
+            incr close_upper
+          }
+        }
+      }
+    }
+  }
+}
+close $near
+puts "eco2: $close_upper shapes of routed nets within a clock's non-default spacing on M3 to M7"
+if {$close_upper} {
+  error "eco2: routed nets within a clock net's non-default spacing, see $final_dir/clock_spacing.rpt"
+}
+
 set balance $final_dir/clock_balance.rpt
 close [open $balance w]
 puts [format "eco2: worst clock gap %.1f ps" [clock_balance $balance]]

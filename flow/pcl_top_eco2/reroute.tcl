@@ -38,6 +38,54 @@ if {![dict size $met]} {
   error "reroute: no met nets in $::env(ECO2_MET_NETS)"
 }
 
+# Clock keep-outs
+# As special wiring a clock net loses its non-default rule, whose spacing
+# is twice the layer's. Each shape of such a net on M3 to M7 near the met
+# nets therefore gets a routing obstruction grown by the difference, so
+# that a routed net keeps the rule's spacing from it as in release 1.1.
+set met_area [list 1e12 1e12 -1e12 -1e12]
+dict for {name net} $met {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    set box [$wire getBBox]
+    set met_area [boxes_bbox [list [list - {*}$met_area] [list - [$box xMin] [$box yMin] [$box xMax] [$box yMax]]]]
+  }
+}
+set keep_out_layers {M3 M4 M5 M6 M7}
+set keep_outs {}
+set tech [ord::get_db_tech]
+foreach net [$block getNets] {
+  set rule [$net getNonDefaultRule]
+  if {[$net getSigType] ne "CLOCK" || $rule eq "NULL"} {
+    continue
+  }
+  set wire [$net getWire]
+  if {$wire eq "NULL"} {
+    continue
+  }
+  set box [$wire getBBox]
+  if {![bbox_near [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] $met_area [dbu $keep_out_reach]]} {
+    continue
+  }
+  set grow [dict create]
+  foreach layer_rule [$rule getLayerRules] {
+    set layer [[$layer_rule getLayer] getName]
+    if {$layer in $keep_out_layers} {
+      dict set grow $layer [expr {max(0, [$layer_rule getSpacing] - [[$tech findLayer $layer] getSpacing])}]
+    }
+  }
+  foreach shape [wire_boxes $net $keep_out_layers] {
+    lassign $shape layer xl yl xh yh
+    if {![dict exists $grow $layer] || ![bbox_near [list $xl $yl $xh $yh] $met_area [dbu $keep_out_reach]]} {
+      continue
+    }
+    set extra [dict get $grow $layer]
+    lappend keep_outs [odb::dbObstruction_create $block [$tech findLayer $layer] \
+      [expr {$xl - $extra}] [expr {$yl - $extra}] [expr {$xh + $extra}] [expr {$yh + $extra}]]
+  }
+}
+puts "reroute: [llength $keep_outs] keep-outs at the non-default spacing of clock wires"
+
 # Held nets: each wire shape becomes a special shape of the same layer and
 # box, each via the same via at the same place.
 set held 0
@@ -91,14 +139,17 @@ proc routing_violations {report} {
     }
     if {[regexp {srcs: (.*)} $line -> sources]} {
       set nets {}
+      set obstruction 0
       foreach source $sources {
         if {[regexp {^net:(.*)$} $source -> name]} {
           lappend nets $name
+        } elseif {[string match obstruction* $source]} {
+          set obstruction 1
         }
       }
     }
     if {[regexp {bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\) on Layer (\S+)} $line -> xl yl xh yh layer]} {
-      lappend found [list $type $nets [list [dbu $xl] [dbu $yl] [dbu $xh] [dbu $yh]] $layer]
+      lappend found [list $type $nets [list [dbu $xl] [dbu $yl] [dbu $xh] [dbu $yh]] $layer $obstruction]
     }
   }
   close $file
@@ -117,7 +168,26 @@ for {set round 1} {1} {incr round} {
   for {set call 1} {$call <= $reroute_calls && $violations != 0} {incr call} {
     detailed_route -bottom_routing_layer $min_layer -top_routing_layer $max_layer \
       -output_drc $out_dir/drc.rpt -verbose 0
-    set found [routing_violations $out_dir/drc.rpt]
+    # The keep-outs overlap the clock wires that they stand for, and some
+    # held nets of release 1.1 lie inside them, so a violation with a
+    # keep-out counts only if a routed net is in it. Every violation of a
+    # routed net or of a supply net counts.
+    set found {}
+    foreach violation [routing_violations $out_dir/drc.rpt] {
+      lassign $violation type nets box layer obstruction
+      set routed_in 0
+      set supply_in 0
+      foreach name $nets {
+        if {[dict exists $met $name]} {
+          set routed_in 1
+        } elseif {$name in {VDD VSS}} {
+          set supply_in 1
+        }
+      }
+      if {$routed_in || ($supply_in && !$obstruction)} {
+        lappend found $violation
+      }
+    }
     set violations [llength $found]
     puts "reroute: round $round, call $call of the router leaves $violations violations"
   }
@@ -130,7 +200,7 @@ for {set round 1} {1} {incr round} {
   # too. A clock net is never freed.
   set freed {}
   foreach violation $found {
-    lassign $violation type nets box layer
+    lassign $violation type nets box layer obstruction
     set held_in 0
     foreach name $nets {
       if {$name in {VDD VSS} || [dict exists $met $name]} {
@@ -190,6 +260,18 @@ for {set round 1} {1} {incr round} {
   }
   puts "reroute: round $round frees [llength $freed] held nets in violations: $freed"
 }
+# Without the keep-outs, which stand for the clock rule only, the routed
+# layout must hold no violation at all.
+foreach keep_out $keep_outs {
+  odb::dbObstruction_destroy $keep_out
+}
+detailed_route -check_only -bottom_routing_layer $min_layer -top_routing_layer $max_layer \
+  -output_drc $out_dir/drc_check.rpt -verbose 0
+set violations [llength [routing_violations $out_dir/drc_check.rpt]]
+if {$violations} {
+  error "reroute: $violations violations in the routed layout, see $out_dir/drc_check.rpt"
+}
+
 set file [open $out_dir/routed_nets.txt w]
 puts $file [join [lsort [dict keys $met]] \n]
 close $file

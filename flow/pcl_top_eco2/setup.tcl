@@ -44,6 +44,9 @@ set reroute_rounds 4
 # Where routed nets alone clash, held data nets within this of the clash on
 # its layer are routed again too
 set free_margin 0.2
+# Clock wires within this of the met nets' extent keep their non-default
+# spacing from the routed nets by obstructions in the scratch session
+set keep_out_reach 2.0
 
 # Hold margin that the ECO keeps at both corners, in ps (release 1.1 signed
 # off with +4.9 ps). No cell may be added or resized, so only a drawn
