@@ -393,3 +393,126 @@ budgets, the SRAM power scaling, the drop arithmetic, the reset sequence at
      - Key row +125 ps at 943 ps and +15 ps at 833 ps, and the plan states
        the bound that the constraints use.
      - The exception-endpoint check, which lists each bound's endpoints
+
+
+The supply grid (ECO 2, release 1.2)
+------------------------------------
+
+The grid ECO's plan was reviewed before design work, against the budgets
+and limits, at errors and mode changes, and in ordinary operation, which
+showed K1 to K3. The plan in the physical design document was then written
+with their fixes and reviewed once more by a reviewer who had no part in
+it, from the requirements, the plan and the change request, with the
+stage's first trial build at hand. That review measured the trial's
+layouts and showed L1 to L8, each fixed before the build of record. The
+cases that did not fail (the feed points on the new M9, the supply shapes
+below M7, the splice and the netlist comparison, the flow's timing figures,
+release 1.1's drop figures, the per-copy limit) are not listed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 32 30 25
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - K1
+     - high
+     - Release 1.1's worst drop is at (2.4, 188) um in the top rows of the
+       spine's west end, and about 1.0% of it lies in the M3 straps and
+       stacks between the spine's top M6 strap and those rows. Only a drop
+       within about 1 um of it removes that, and release 2.0's first trial
+       without one read about 1.88% at 244 mW with one feed point a bump.
+     - The drop sites come from release 1.1's drop map, a VSS drop 0.26 um
+       and a VDD drop 0.86 um from the worst cells, and the drawn grid is
+       judged by sign-off's drop check in both feed cases before the
+       reroute.
+     - The grid step's layout in both feed cases and the final top at the
+       pad (``make eco2-supply``), and sign-off's drop with one feed point
+       a bump
+   * - K2
+     - high
+     - The top's clock is routed on M5 to M7, where drops and stack pads
+       go, and the router moves neighbours and clock trunks. A later
+       capture clock at the west end takes hold from every port path of its
+       leaf (+4.9 ps at ``key_parity[2]``), and no cell may mend it.
+     - No clock net is routed again: a stack or drop near a clock wire is
+       left out or moved, the reroute holds every other net as special
+       wiring, and the stage keeps 2 ps of hold at both corners.
+     - ``make eco2-clock-wiring`` (every clock net's wiring equals release
+       1.1's), sign-off's hold goals of 2 ps at FF in both modes, flat
+       timing with the same margin and ``make eco2-port-paths``
+   * - K3
+     - low
+     - Release 1.1's feed points stand at each bump centre and 5.6 um
+       either side, and most would fall between the new M9 straps.
+     - The ECO's sources are made from its own grid
+       (``signoff/pcl_top_eco2.sources.toml``, with its own rebuilt entry),
+       the hand-off lists them and the grid, and releases 1.0 and 1.1 keep
+       their pad item.
+     - Sign-off's rebuilt check, the hand-off read-back and the README's
+       open items
+   * - L1
+     - high
+     - As special wiring a clock net loses its non-default rule (twice the
+       layer's spacing), so the trial's rerouted nets ran at plain spacing
+       beside six clock trunks on M4 and M6, where release 1.1 had one
+       such pair.
+     - The reroute puts an obstruction grown by the rule's extra spacing
+       over every clock shape on M3 to M7 near the met nets, and the final
+       step fails on a rerouted shape within a clock net's rule spacing on
+       those layers; closer pairs on M2, at the cells' pins, are listed.
+     - The final step's clock spacing report
+       (``build/pcl_top_eco2/final/clock_spacing.rpt``)
+   * - L2
+     - high
+     - The wider M8 and M9 load the M7 clock trunks, so clock arrival moves
+       although the clock wiring is equal: +1.6 ps on ``ring_clk`` at FF
+       and +2.5 ps at SS in the layout flow's timing, from the same
+       extraction as release 1.1's, and about as much as the hold margin.
+     - Sign-off's goals bound each clock's mean arrival at SS and FF to
+       3 ps of release 1.1's, and hold keeps 2 ps.
+     - Sign-off's goals and the port-path table of both releases
+   * - L3
+     - medium
+     - The plan quoted drop figures of trials with more drops than the
+       committed four. The committed set's VDD drop with one feed point
+       read 1.45%, worst just below the VDD drop's rows.
+     - The sites take cells above 1.6%, which gives the VDD drop the rows
+       from 186.3 um, and the plan quotes the committed grid's own run.
+     - ``make eco2-supply`` on the committed grid, run 309
+   * - L4
+     - medium
+     - The 2 ps hold margin was checked only by the layout flow's timing,
+       with the scan enable left free in place of shift mode.
+     - Sign-off's goals hold 2 ps at FF in both modes, and flat timing
+       fails below 2 ps.
+     - Sign-off's goals and ``make eco2-flat-timing``
+   * - L5
+     - medium
+     - A rerouted net drives scan enable pins, and the port-path table had
+       no ``scan_en``, ``test_mode``, ``rst_n`` or ``ring_rst_n`` group.
+     - The table has those groups.
+     - ``make eco2-port-paths``
+   * - L6
+     - low
+     - The bound on rerouted nets was a fixed number whose written reason
+       did not match how the reroute frees nets.
+     - The reason follows the splice's count and how each net came in.
+     - Sign-off's goal and ``make eco2-clock-wiring``, which fails on any
+       changed net that the splice did not route
+   * - L7
+     - low
+     - The per-copy drop check could read a missing or stale sign-off map.
+     - It fails unless the sign-off report is newer than the final DEF.
+     - ``make eco2-ir-instances``
+   * - L8
+     - low
+     - The hand-off text named release 1.1's sources file and said that
+       sign-off feeds the whole pad, and the chip team had no list of the
+       layers that change, which include M1 and V1 (rerouted pin vias).
+     - The hand-off's supply section, grid description and a list of
+       changed layers and rerouted nets are written for release 1.2.
+     - ``make eco2-handoff-check``

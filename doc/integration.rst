@@ -73,6 +73,57 @@ the same folders and READMEs as the other releases, and
 release 1.1's. ``make grade-handoff`` and ``make grade-handoff-check`` do the
 same for release 2.0 alone.
 
+Release 1.2
+-----------
+
+Release 1.2 is release 1.1 with a new supply grid, made in metal and vias
+only, for the 600 Gb/s pipelines at 1.06 GHz. It meets the top's 1.8% with
+one feed point a bump as well as at the assumed 16 um pad, so its sign-off
+no longer rests on a pad that the package has not given. The chip team
+takes new metal and via masks and keeps release 1.1's base layers.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Taken again
+     - Why
+   * - ``pcl_top.gds``, ``pcl_top.spef``
+     - Every metal and via layer from M1 to M9 differs from release 1.1's
+       (``changed_layers.txt`` counts the shapes of each): the new M7
+       drops, M8 and M9 straps and their vias, and the wiring of the 57
+       data nets that a drop met or came near (``rerouted_nets.txt``), whose new pin
+       vias touch M1 and V1. Cells, their places and fill are release
+       1.1's.
+   * - ``pcl_top_{ss,tt,ff}.lib``
+     - The rerouted nets and the new metal above the clock trunks move the
+       arcs at the pins by a few ps.
+   * - ``pcl_top.lef``
+     - The supply pins are the new M9 straps; the signal pins equal
+       release 1.1's (``make handoff-check`` compares them).
+   * - ``supply/``
+     - The feed points follow the new M9 straps: one a bump
+       (``pcl_top_eco2.sources.toml``, sign-off's case) and over the
+       assumed pad (``pcl_top_pad16.sources.toml``), each with the drop of
+       every partition copy.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Kept
+     - Why
+   * - Base layers, netlist, ``pcl_top.v``
+     - Every cell with its master, place and orientation, and every
+       connection, are release 1.1's (sign-off's frozen check, and the
+       netlist compared instance by instance in the hand-off).
+   * - ``pcl_field`` views, outline, pins, bumps
+     - The partitions are release 1.0's, and the outline and every signal
+       pin by shape and order are release 1.1's.
+   * - Constraints, function, scan patterns
+     - The SDC files, the bench, the chains and their order are release
+       1.1's.
+
 Release 1.1
 -----------
 

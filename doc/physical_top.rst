@@ -1046,3 +1046,143 @@ flat run across both levels +46.7 ps and +6.7 ps.
 
 .. image:: images/pcl_top_1200_layout.png
    :alt: Routed classifier top of the 1.2 GHz grade
+
+
+ECO 2: the supply grid (release 1.2)
+------------------------------------
+
+Release 1.2 is release 1.1 with a new supply grid, made as a metal-only
+ECO on release 1.1's routed top (``make eco2-final``, ``flow/pcl_top_eco2``),
+so that the top meets its 1.8% with one feed point a bump as well as at the
+assumed 16 um pad, and the chip can take it in its metal masks with release
+1.1's base layers. Every cell with its place, orientation and fill, the
+netlist, the clock tree and its wiring, the outline and the signal pins are
+release 1.1's; the partitions are release 1.0's. This section is the ECO's
+plan; its review is in the design review (K1 to K3 and the rows after them)
+and its results in the run records (runs 308 to 311).
+
+Release 1.1's drop map
+~~~~~~~~~~~~~~~~~~~~~~
+
+With one feed point a bump (run 308, which repeats run 302 on the build
+that ``make signoff`` makes) release 1.1's top reads 1.78% on VDD and 2.05%
+on VSS at 244.0 mW, both worst at the port buffers in the top rows of the
+spine's west end: VSS at ``port_buffer8855`` (2.40, 187.92) um and VDD at
+``port_buffer8885`` (2.40, 188.19) um. Every spine cell above 1.7% lies
+west of x = 20 um and in the rows from 183.9 um up, above the spine's top
+M6 straps (181.31 and 181.69 um): there the current climbs 6.5 um of 0.09
+um M3 strap and one M3 to M6 stack of about 12 ohm (run 302), about 1.0% of
+the drop, and the rest is the grid above M6 and the 75 um to the nearest
+bump column. Below the top M6 straps no cell exceeds 1.7%.
+
+Grid
+~~~~
+
+The grid step (``grid.tcl``) removes release 1.1's supply wires and pins,
+and the grid generator draws the whole grid again: the spine's rails, M3
+and M6 straps and the full-height M7 straps with release 1.1's settings,
+M8 at 2.0 um on a 6.0 um pair pitch (1.6 on 5.2 before), eleven 1.9 um M9
+straps on a 3.95 um pitch under each bump column (three 1.6 um straps on
+5.6 before), as release 2.0 has, and the drops. The generator stretches the
+spine's M6 straps to the drops west of them; each is set back to release
+1.1's length, and the step then checks every supply shape below M7 against
+release 1.1's and stops on any difference. M8 and M9 carry no signal, so
+the new straps meet nothing but the supply's own vias.
+
+Drops
+~~~~~
+
+A drop is an M7 strap of 0.16 um with a via stack down to every M2 rail of
+its net in the rows it serves, tied to an M8 strap of its net above. The
+sites come from release 1.1's drop map (``drop_sites.py``): the spine's
+cells above 1.6% are served by the nearest of release 2.0's drop columns (a
+VSS and VDD pair at 2.66 and 3.26 um, then a pair every 10.8 um), over the
+rows those cells fill and one row beyond. That gives four drops (committed
+in ``flow/pcl_top_eco2/drop_sites.txt``, which ``make eco2-supply`` makes
+again from the drop map and compares):
+
+.. list-table:: Drops of release 1.2 (runs 309 and 310)
+   :header-rows: 1
+
+   * - Net
+     - x (um)
+     - Rows (um)
+     - Stacks
+   * - VSS
+     - 2.660
+     - 182.79 to 188.73
+     - 11
+   * - VSS
+     - 7.368 (asked 7.560)
+     - 183.33 to 188.73
+     - 10
+   * - VSS
+     - 18.360
+     - 185.49 to 188.73
+     - 5 (one left out)
+   * - VDD
+     - 3.260
+     - 186.30 to 188.46
+     - 4
+
+The VSS and VDD drops at 2.66 and 3.26 um lie 0.26 and 0.86 um from the
+worst cells (K1). A drop moves by whole M7 tracks, up to four, until its
+strap clears every clock wire on M7 by the layer's spacing and 0.1 um: the
+one at 7.56 um moved three tracks west. A stack whose metal comes as close
+to a clock wire on M2 to M7 is left out, and the drop check runs on the
+grid without it: the stack at (18.36, 186.84) um was left out. With cells
+above 1.7% the VDD drop took only the rows from 187.4 um, and the committed
+grid's own run then found its worst VDD cell just below them (1.45% with
+one feed point, L3). Trials with more drops (cells above 1.5%, or six
+drops over every top row) gave the same worst figures and met more nets
+(run 309).
+
+Reroute
+~~~~~~~
+
+The data nets that a new shape meets are those whose wires come within the
+layer's spacing of a drop's strap or stack: 45, key port nets among them.
+No clock net is met. The router also moves neighbours and clock trunks of
+whatever it routes, whatever their wire type, so they are routed in a
+scratch session (``reroute.tcl``) that reads the grid step's DEF and turns
+every other net, all 310 clock nets among them, into special wiring with
+its own shapes, which the router keeps. A special net loses its
+non-default rule, so each clock shape on M3 to M7 near the met nets gets an
+obstruction grown by the rule's extra spacing (twice the layer's), and the
+routed nets keep the clock rule's spacing as in release 1.1 (L1). Where the
+router's result still has a violation with a held data net, that net is
+freed and routed too, in a further round from the last round's wires; a
+clock net is never freed. The first round left 21 violations, each between
+a stack's pad on M4 to M7 and a held data net that the plain spacing test
+had not met (end-of-line, corner and wide-metal rules), which freed 12
+nets; the second round closed with none. The keep-outs are then removed,
+and the router's own check of the whole scratch layout must find no
+violation. ``splice.py`` puts the 57 routed nets' NETS entries into the
+grid step's DEF and leaves every other entry as it is, byte for byte; the
+57 it counts are the ECO's bound on rerouted nets, and ``make
+eco2-clock-wiring`` checks that every clock net's wiring equals release
+1.1's and that exactly those nets changed.
+
+Expected figures and hold margin
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Before the reroute the drawn grid was judged by sign-off's drop check in
+both feed cases (run 309): with one feed point a bump 1.27% on VDD, worst at
+a port buffer at (2.40, 184.95) um, and 1.39% on VSS, worst at a partition's
+pins far from the west end; at the 16 um pad 0.94% and 1.09%. Release 2.0's
+grid scaled by 244/277 gives about 1.1% and 1.4%. Every partition copy,
+both levels added, is expected near 1.6% at peak and 2.0% at 1.25 times
+peak with one feed point.
+
+No cell may be added or resized, so hold can be mended only by a drawn
+detour on a data net. The ECO keeps its own margin of 2 ps of hold at FF in
+both modes: the final step stops below it on the layout flow's timing, and
+sign-off's goals and flat timing hold it. A longer data wire only adds hold
+margin, and no clock wire moves, but the wider M8 and M9 load the M7 clock
+trunks: from the same extraction as release 1.1's, the mean arrival moves
+by +0.3 ps on ``clk`` and +1.6 ps on ``ring_clk`` at FF (+0.5 and +2.5 ps at
+SS), with the skew between partition pins and top registers within 1 ps of
+release 1.1's (L2). Sign-off's goals bound each clock's mean arrival to
+3 ps of release 1.1's. The layout flow's own timing of the ECO reads
++5.8 ps of hold at FF where release 1.1 reads +5.7 ps (sign-off's figures
+are in run 310).
