@@ -188,7 +188,7 @@ eco2-drop-pad eco2-drop-grid_single eco2-drop-grid_pad:
 	grep -q '^def = "$(ECO2_CASE_DEF)"' $(ECO2_CHECKS)/$(case)/pcl_top_eco2_$(case).toml \
 		&& grep -q '"$(ECO2_CHECKS)/$(case)/sources.toml"' $(ECO2_CHECKS)/$(case)/pcl_top_eco2_$(case).toml \
 		|| { echo "eco2 drop: the scratch configuration of $(case) does not name its layout and sources"; exit 1; }
-	$(SIGNOFF) run $(ECO2_CHECKS)/$(case)/pcl_top_eco2_$(case).toml --only power,ir --out $(ECO2_CHECKS)/$(case)/signoff \
+	$(SIGNOFF) run $(ECO2_CHECKS)/$(case)/pcl_top_eco2_$(case).toml --only power,ir -v --out $(ECO2_CHECKS)/$(case)/signoff \
 		> $(ECO2_CHECKS)/$(case)/signoff.log 2>&1
 
 # The drop sites come from release 1.1's drop map with one feed point a
