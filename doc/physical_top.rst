@@ -1186,3 +1186,20 @@ release 1.1's (L2). Sign-off's goals bound each clock's mean arrival to
 3 ps of release 1.1's. The layout flow's own timing of the ECO reads
 +5.8 ps of hold at FF where release 1.1 reads +5.7 ps (sign-off's figures
 are in run 310).
+
+The spine's west end in release 1.1 and in release 1.2, supply wiring up
+to M7 with the rerouted nets highlighted (``make eco2-picture``): the four
+drops are the narrow M7 straps between the full-height ones.
+
+.. image:: images/pcl_top_eco2_west_1.1.png
+   :alt: West end of the spine in release 1.1, supply wiring up to M7
+
+.. image:: images/pcl_top_eco2_west_1.2.png
+   :alt: West end of the spine in release 1.2, with the drops and the rerouted nets
+
+The worst partition copy of release 1.2, both levels added, at 1.25 times
+peak with one feed point a bump (``make eco2-ir-picture``, ``g_field[7]``,
+2.05% on VSS, run 310):
+
+.. image:: images/pcl_top_eco2_ir_worst_copy.png
+   :alt: Summed drop of g_field[7] at 1.25 times peak, one feed point a bump, run 310

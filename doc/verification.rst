@@ -714,6 +714,49 @@ level-2 ``out_valid`` taking 1 in reset, and the write scheduler writing
 while the core is in reset. The results above say why no port shows them.
 
 
+The grid ECO
+------------
+
+Release 1.2 changes metal and vias only, so its function is release 1.1's
+and its bench, cases and design description are release 1.1's, which
+sign-off runs again on release 1.2's configuration. What the ECO could
+change is checked at the layout instead.
+
+.. list-table:: Release 1.2's own checks
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Target
+     - Checks
+   * - ``eco2-clock-wiring``
+     - Every clock net's wiring equals release 1.1's, entry by entry in the
+       DEF, and the nets whose wiring changed are exactly those that the
+       splice routed
+   * - ``eco2-netlist``
+     - The final netlist equals release 1.1's, instance by instance and
+       pin by pin
+   * - ``eco2-supply``
+     - Sign-off's drop check on the final top at the 16 um pad and on the
+       grid before the reroute in both feed cases, each at most 1.8%, the
+       drop of every copy at the pad, and the drop sites made again from
+       release 1.1's drop map
+   * - ``eco2-ir-instances``
+     - Every copy, both levels added, at most 2.4% at peak and 3% at 1.25
+       times peak with one feed point a bump
+   * - ``eco2-flat-timing``
+     - Flat timing at SS and FF in both modes, with at least 2 ps of hold
+   * - ``eco2-top-scan``, ``eco2-xcheck-netlist``, ``eco2-exception-endpoints``
+     - Scan shift through every chain, the four-state check and the
+       exceptions' endpoints, as for release 1.1
+   * - ``eco2-checks-selftest`` (CI)
+     - The comparison scripts above, the splice and the drop sites on small
+       inputs of their own, each passing a good one and failing a bad one
+
+The final step of the stage also fails on a rerouted shape within a clock
+net's rule spacing on M3 to M7 and on hold under 2 ps at either corner, and
+the grid step on any supply shape below M7 that differs from release 1.1's
+(seen to fail on a trial that stretched the M6 straps).
+
 Not checked
 -----------
 

@@ -352,3 +352,12 @@ doc/images/pcl_top_eco2_layout.png: $(ECO2_DIR)/picture.key
 .PHONY: eco2-checks-selftest
 eco2-checks-selftest:
 	python3 scripts/eco2_checks_selftest.py
+
+# The drop map of the worst partition copy at 1.25 times peak, one feed
+# point a bump, from make eco2-ir-instances
+.PHONY: eco2-ir-picture
+eco2-ir-picture:
+	@worst=$$(awk -F, '$$9 ~ /worst/ {print $$1}' $(ECO2_DIR)/ir_instances/drop_summary.csv | tr '[' _ | tr -d ']' | tr . _); \
+	test -n "$$worst" || { echo "eco2 ir picture: no worst copy in $(ECO2_DIR)/ir_instances/drop_summary.csv"; exit 1; }; \
+	cp $(ECO2_DIR)/ir_instances/$$worst.peak125.png doc/images/pcl_top_eco2_ir_worst_copy.png; \
+	echo "eco2 ir picture: $$worst"
