@@ -73,6 +73,12 @@ again, whose drop sites equal the committed ones. Clock spacing report: 13
 shapes of 3 rerouted nets lie at the plain spacing of a clock wire on M2,
 beside cell pins; none on M3 to M7.
 
+``make eco2-handoff eco2-handoff-check`` on this build, with the copies'
+drop maps of the partial sign-off: every view read back, the partition's
+views equal to release 1.0's file by file, 414 of 414 signal pins and the
+netlist's 140,057 instances equal to release 1.1's hand-off, both feed
+cases' sources and maps, the changed layers and the rerouted nets present.
+
 Not run here: DRC and LVS of the committed stage (run 311 signs off the
 clean checkout) and the drop of every copy with one feed point a bump,
 which needs sign-off's full run.

@@ -291,7 +291,7 @@ only. Every cell, its place and the netlist are release 1.1's, and so are
 the signal pins and the clock wiring. The M8 and M9 straps are wider and
 more (2.0 um M8 at a 6.0 um pair pitch, eleven 1.9 um M9 straps a bump
 column), M7 drops with via stacks tie M8 to the rails in the spine's west
-end, and the data nets that a drop met were routed again
+end, and the data nets that a drop met or came near were routed again
 (rerouted_nets.txt). changed_layers.txt counts the shapes that differ from
 release 1.1 on each layer. The rerouted nets' new pin vias touch M1 and V1,
 so every metal and via mask from M1 to M9 changes and the base layers stay.
