@@ -33,3 +33,7 @@ run,commit,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,note
 306,4d81220,pcl_field_1200,release,62.6,0.0,12.7,0,0,1243,clean checkout: make signoff --record: SIGNOFF PASS for pcl_field_1200 and every own check of the grade
 306,4d81220,pcl_top_1200,release,47.3,0.0,8.5,0,0,3679,clean checkout: SIGNOFF PASS; flat +46.7/+6.7 ps; top drop 0.88/1.23% at the pad and 1.43/1.58% with one feed point a bump; frozen pins 0 changes
 307,4d81220,pcl_top_1200,release,47.3,0.0,8.5,0,0,3679,signoff run --release on the build of run 306: SIGNOFF PASS for pcl_field_1200 and pcl_top_1200; hand-off of all three releases written and read back; pin comparison fixed to signal pins in cba74c0
+308,efeca2d,pcl_top_eco1,ir,,,,,,,one feed point a bump on the released tops: release 1.0 1.67/1.96% and release 1.1 1.78/2.05%; run 209 read run 205's layout; release 1.1's drop map for the drop sites
+309,a838065,pcl_top_eco2,grid,,,,,,,drop sites judged before the reroute: committed set (cells above 1.6%) 1.27/1.39% one feed point and 0.94/1.09% at the pad; 1.7% left VDD at 1.45%
+310,a838065,pcl_top_eco2,final,75.8,0.0,3.7,,0,,grid ECO on the working build: 57 nets rerouted with keep-outs at the clock rule; clock wiring and netlist equal to release 1.1; own checks pass; hand-off read back
+311,1804f9b,pcl_top_eco2,release,75.8,0.0,3.7,0,0,3544,clean clone beside the project: make signoff --record PASS for all six configurations with lock; released hashes 15 of 15; --release PASS for pcl_top_eco2

@@ -74,3 +74,18 @@ pcl_top_eco1,setup_slack_ns,0.075338
 pcl_top_eco1,synth_cells,13389
 pcl_top_eco1,timed_endpoints,23192
 pcl_top_eco1,wire_length_um,825993
+pcl_top_eco2,bench_latency_cycles,23
+pcl_top_eco2,bench_lookups_mpps,1060.4
+pcl_top_eco2,cell_area_um2,3543.99
+pcl_top_eco2,core_area_um2,31593.9
+pcl_top_eco2,die_area_um2,272407
+pcl_top_eco2,excepted_endpoints,16
+pcl_top_eco2,exceptions,7
+pcl_top_eco2,hold_slack_ns,0.00373
+pcl_top_eco2,max_delays_ns,10.943
+pcl_top_eco2,period_ns,0.943
+pcl_top_eco2,power_mw,244.035
+pcl_top_eco2,setup_slack_ns,0.075772
+pcl_top_eco2,synth_cells,13389
+pcl_top_eco2,timed_endpoints,23192
+pcl_top_eco2,wire_length_um,825997

@@ -39,8 +39,14 @@ Run 311 is the release: a clean clone of commit 1804f9b beside the
 project, with an empty build folder, `make signoff SIGNOFF_FLAGS=--record`,
 which built releases 2.0, 1.0, 1.1 and 1.2 and gave SIGNOFF PASS for all
 six configurations with `lock` passing in each, every own check passing
-and the released files of 1.0, 1.1 and 2.0 equal byte for byte.
-RUN311_DETAIL
+and the released files of 1.0, 1.1 and 2.0 equal byte for byte (15 of
+15). It took 188 minutes beside other work on the machine. Release 1.2's
+figures there equal those of its working build (run 310) to the last
+digit. On that build `signoff run signoff/pcl_top_eco2.toml --release`
+gave SIGNOFF PASS with nothing open, and the hand-off of all four releases
+was written (`make handoff`'s four parts) and read back whole (`make
+handoff-check`), with release 1.2's signal pins (414 of 414) and netlist
+(140,057 instances) equal to release 1.1's. `signoff/pending` is empty.
 
 Releases 1.0 (commit e35d625, runs 210 and 211) and 1.1 (commit e2b9ff7,
 run 213) are signed off and unchanged; release 1.2 takes release 1.1's
@@ -58,29 +64,29 @@ SRAM rest on its typical-only view and are estimates.
 |---|---|---|---|---|---|
 | Clock `clk` | 943 ps (1.x), 833 ps (2.0) | 943 ps | 943 ps | 943 ps | 833 ps |
 | Setup at SS, partition | 0 ps, 30 ps uncertainty | +71.6 ps | release 1.0's | release 1.0's | +62.6 ps |
-| Setup at SS, top | 0 ps, 30 ps uncertainty | +74.9 ps | +75.3 ps | R12_SETUP | +47.3 ps |
+| Setup at SS, top | 0 ps, 30 ps uncertainty | +74.9 ps | +75.3 ps | +75.8 ps | +47.3 ps |
 | Hold at FF, partition | 0 ps, 8 ps uncertainty | +13.8 ps | release 1.0's | release 1.0's | +12.7 ps |
-| Hold at FF, top | 0 ps (2 ps for 1.2) | +7.0 ps | +4.9 ps | R12_HOLD | +8.5 ps |
-| Flat timing, setup at SS and hold at FF, both modes | 0 ps (2 ps hold for 1.2) | +65.7 ps, +6.4 ps | +65.7 ps, +5.7 ps | R12_FLAT | +46.7 ps, +6.7 ps |
+| Hold at FF, top | 0 ps (2 ps for 1.2) | +7.0 ps | +4.9 ps | +3.7 ps | +8.5 ps |
+| Flat timing, setup at SS and hold at FF, both modes | 0 ps (2 ps hold for 1.2) | +65.7 ps, +6.4 ps | +65.7 ps, +5.7 ps | +65.7 ps, +5.5 ps | +46.7 ps, +6.7 ps |
 | Worst hold, `key_parity` at FF, layout flow (run 310) | | | +7.3 ps | +6.7 ps | |
-| Setup in scan shift, 10 ns, top | 0 ps | +4.11 ns | +4.11 ns | R12_SHIFT | +4.14 ns |
+| Setup in scan shift, 10 ns, top | 0 ps | +4.11 ns | +4.11 ns | +4.11 ns | +4.14 ns |
 | Scan chains | at most 16, 1,439 flops each | 16, longest 1,439 | 16, longest 1,439 | release 1.1's | 16, longest 1,439 |
 | SLVT share of the final netlist, partition and top | at most 35% | 1.9%, 5.6% | 5.5% (top) | release 1.1's | 4.6%, 6.2% |
 | Static IR at peak power, partition | 0.6% | 0.305% VDD, 0.242% VSS | release 1.0's | release 1.0's | 0.347%, 0.364% |
-| Static IR at the top, 16 um pad | 1.8% | 1.41% VDD, 1.50% VSS | 1.51%, 1.58% | R12_PAD | 0.88%, 1.23% |
-| Static IR at the top, one feed point a bump | 1.8% | 1.67%, 1.96% (run 308) | 1.78%, 2.05% (runs 302, 308) | R12_SINGLE | 1.43%, 1.58% |
-| IR of the worst copy, both levels added, at the pad | 2.4% at peak, 3% at 1.25 x peak | 1.45% (1.81%) | 1.49% (1.86%) | R12_COPY_PAD | |
-| IR of the worst copy, one feed point a bump | 2.4% at peak, 3% at 1.25 x peak | 1.89% (2.36%, run 308) | 1.89% (2.36%, run 308) | R12_COPY_SINGLE | 1.95% (2.43%) |
-| Power of the sustained workload, partition and top | | 28.6 mW, 243.6 mW | 244.0 mW (top) | R12_POWER | 32.4 mW, 277.1 mW |
+| Static IR at the top, 16 um pad | 1.8% | 1.41% VDD, 1.50% VSS | 1.51%, 1.58% | 0.98%, 1.09% | 0.88%, 1.23% |
+| Static IR at the top, one feed point a bump | 1.8% | 1.67%, 1.96% (run 308) | 1.78%, 2.05% (runs 302, 308) | 1.31%, 1.39% | 1.43%, 1.58% |
+| IR of the worst copy, both levels added, at the pad | 2.4% at peak, 3% at 1.25 x peak | 1.45% (1.81%) | 1.49% (1.86%) | 1.33% (1.66%), `g_field[7]` VSS | |
+| IR of the worst copy, one feed point a bump | 2.4% at peak, 3% at 1.25 x peak | 1.89% (2.36%, run 308) | 1.89% (2.36%, run 308) | 1.64% (2.05%), `g_field[7]` VSS | 1.95% (2.43%) |
+| Power of the sustained workload, partition and top | | 28.6 mW, 243.6 mW | 244.0 mW (top) | 244.0 mW (top) | 32.4 mW, 277.1 mW |
 | Latency, key to result | at most 24 cycles | 23 cycles | 23 cycles | 23 cycles | 23 cycles |
 | Throughput | at least 892.9 (1.x), 1,190.5 (2.0) Mlookups/s | 1,060.4 | 1,060.4 | 1,060.4 | 1,200.5 |
-| Wire length, top | | 817,162 um | 825,993 um | R12_WIRE | 834,070 um |
+| Wire length, top | | 817,162 um | 825,993 um | 825,997 um | 834,070 um |
 | Die area | at most 272,410 um2 (top) | 272,407 um2 | unchanged | unchanged | unchanged |
 | Top pins | release 1.1's for 1.2 and 2.0 | 406 | 414 (8 new) | release 1.1's, 0 changes | release 1.1's, 0 changes |
-| DRC, LVS | clean | pass | pass | R12_DRC | pass |
+| DRC, LVS | clean | pass | pass | pass | pass |
 | Coverage, lines and branches | 90% | 100%, 100% | 100%, 100% | 100%, 100% | 100%, 100% |
-| Mutants caught, partition and top | 26 of 30, 14 of 20 in control | 29/30 18/20, 30/30 20/20 | 30/30, 20/20 | R12_MUTANTS | 29/30 18/20, 30/30 20/20 |
-| ECO size | 1.1: 720 added, 2 removed, 1,100 nets; 1.2: 0 cells, 59 nets | | 659, 2, 0, 0, 1,082 nets | 0, 0, 0, 0, R12_NETS nets | |
+| Mutants caught, partition and top | 26 of 30, 14 of 20 in control | 29/30 18/20, 30/30 20/20 | 30/30, 20/20 | 30/30, 20/20 | 29/30 18/20, 30/30 20/20 |
+| ECO size | 1.1: 720 added, 2 removed, 1,100 nets; 1.2: 0 cells, 59 nets | | 659, 2, 0, 0, 1,082 nets | 0, 0, 0, 0, 57 (59 with the supply nets) nets | |
 
 Sign-off reads copies of the SRAM views with their power tables at zero, so
 that each SRAM draws exactly its specified power (0.9, 1.4 and 2.4 mW, and
@@ -140,11 +146,13 @@ Open:
   on M3 to M7 they keep the clock rule's spacing. The flow's timing
   shows the wider M8 moving `scan_in[7]`'s setup by -17.7 ps (250.7 ps
   left), on a path no net of which was routed again.
-RUN311_OPEN
+- The layout flow's grid step draws release 1.2's grid with a copy of the
+  released grid's commands (flow/pcl_top/pdn.tcl is left as it is, since a
+  change there would rebuild the released tops).
 
 ## Use
 
-The test command, which CI runs on every landing (about 13 minutes here):
+The test command, which CI runs on every landing (about 12 minutes here):
 
     make tools-check ci
 
@@ -162,7 +170,7 @@ their own checks, then rebuilds both levels of release 1.0, applies ECO 1
 to its routed top and the grid ECO to release 1.1's, signs off the
 partition and the tops of releases 1.0, 1.1 and 1.2, checks that releases
 1.0, 1.1 and 2.0 came out byte for byte as released, and runs every own
-check on the tops (RUN311_TIME in run 311). `make handoff` and `make
+check on the tops (188 minutes in run 311). `make handoff` and `make
 handoff-check` write and read back the views of every release, in
 build/handoff (1.0), build/handoff_1.1, build/handoff_1.2 and
 build/handoff_2.0 (`make eco-handoff`, `make eco2-handoff` and `make
