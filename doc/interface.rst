@@ -618,6 +618,12 @@ straight to a register and every output comes straight from one, so the
 partition adds one cycle at each boundary. A field sampled at ``clk`` edge
 *e* gives its vector at edge *e* + 17.
 
+This section says what is seen at each port of the partition, fully enough
+to test it at its own ports. The top drives these ports as the rest of this
+document describes; a bench of the partition alone may drive them in any way
+that this section allows. The partition's behaviour is stated as the
+released RTL has it (release 1.0, unchanged in releases 1.1, 1.2 and 2.0).
+
 .. list-table::
    :header-rows: 1
    :widths: 25 8 10 57
@@ -674,3 +680,174 @@ partition adds one cycle at each boundary. A field sampled at ``clk`` edge
      - in, out
      - 2, 2
      - Chain 0 in ``clk``, chain 1 in ``ring_clk``
+
+Every input is sampled and every output launched on the rising edge of its
+clock: ``rst_n``, ``field_valid`` and ``field_data`` on ``clk``;
+``ring_rst_n``, ``ring_hold``, ``part_id``, ``ring_in_valid`` and
+``ring_in_data`` on ``ring_clk``. Below, "sampled at edge *t*" is the value
+that the input holds at rising edge *t* of its clock, and an output "after
+edge *t*" is the value that it takes at edge *t* and holds until the next.
+``scan_en`` and ``test_mode`` are 0 in functional mode; in the RTL,
+``scan_out`` is 0 (the chains are stitched in the layout).
+
+Lookups at the partition
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The partition takes one field per ``clk`` cycle, with no backpressure. A
+field is a key when ``field_valid`` is sampled at 1; ``field_data`` is
+ignored otherwise. The rule below gives both outputs after every ``clk``
+edge once the partition has been reset, in reset and out of it, with and
+without keys.
+
+After edge *t*, ``match_vector`` and ``match_error`` are the lookup of the
+field sampled at edge *t* - 17 when all of these hold:
+
+* ``field_valid`` was sampled at 1 at edge *t* - 17, and
+* ``rst_n`` was sampled at 1 at every edge from *t* - 18 to *t* - 1.
+
+The lookup is the walk of `Per-field lookup`_ on the memories as they are
+when the key reads them (below): ``match_vector`` is the rule vector of the
+longest matching prefix and ``match_error`` is 0; with an uncorrectable node
+error on the walk, ``match_vector`` is 0 and ``match_error`` is 1; with no
+matching prefix both are 0. In every other case both outputs are 0 after
+edge *t*. So:
+
+* The outputs are 0 after every edge that follows an edge at which
+  ``rst_n`` was sampled at 0, that is, in reset from the second edge of a
+  core reset on.
+* Every key in flight when a core reset is sampled is lost: a key sampled at
+  edge *e* gives no vector when ``rst_n`` is sampled at 0 at any edge from
+  *e* - 1 to *e* + 16.
+* After a core reset whose last edge sampled at 0 is *L*, a key sampled at
+  *L* + 1 is lost, and a key sampled at *L* + 2 or later gives its vector 17
+  edges later. The outputs stay 0 until then.
+* In a cycle without a key, and in every cycle whose key gave no vector, the
+  outputs are 0 whatever ``field_data`` held.
+
+A key sampled at edge *e* reads the root table at edge *e* + 1, node level
+*k* at edge *e* + 2\ *k*, the result array at edge *e* + 15 and the rule
+SRAMs at edge *e* + 16, each only where its walk reaches that memory. A key
+reads the word that the memory holds at that edge: a write at an earlier
+edge is seen, one at the same or a later edge is not (`Writes and lookups on
+one memory`_).
+
+A memory word that has never been written since power-up holds an unknown
+value, and a key that reads one gives an unknown vector.
+
+Ring ports
+~~~~~~~~~~
+
+Each ring word passes two registers. A word sampled at ``ring_clk`` edge *r*
+leaves after edge *r* + 1, with the same ``valid`` and ``data`` except the
+taken bit of a header that the partition takes, which leaves at 1. After
+edge *t*, ``ring_out_valid`` is 0 when ``ring_rst_n`` was sampled at 0 at
+edge *t* - 1 or *t* - 2, and is otherwise ``ring_in_valid`` sampled at edge
+*t* - 1. ``ring_out_data`` carries no meaning while ``ring_out_valid`` is 0.
+
+The partition follows the framing of all traffic as `Command format`_ gives
+it, from the words sampled at ``ring_in``: after a word with ``valid`` at 0
+or after a ring reset, the next valid word is a header, and a header's length
+field says how many data words follow, whether the command is legal,
+addressed here or taken already. A header is forwarded with its taken bit
+set exactly when all of these hold for the header and the values sampled
+with it at the same edge:
+
+* its taken bit is 0 and its partition field equals ``part_id``;
+* the command is legal (`Command format`_: memory code below
+  8 + ``RULES``/128 and a length that the memory allows);
+* ``ring_hold`` is 0;
+* the partition is not busy.
+
+Every other header leaves untaken, and every data word leaves unchanged. A
+taken command raises its request at the second ``ring_clk`` edge after its
+last data word is sampled, and is then written. A taken command cut short by
+a word with ``valid`` at 0, or met by a ring reset sampled before its request
+rises, is not written, although its header has already left taken.
+
+Busy. The partition is busy from the edge after it samples a header that it
+takes until its ``ring_clk`` side has seen the acknowledge of the write fall
+(see `Taking a command`_). With the core out of reset and no key holding the
+write back, a taken header whose length field is *n* keeps the partition busy
+for the headers sampled up to *n* + 7 edges after it, and a header sampled
+*n* + 8 edges after it or later is not refused as busy. (A node command with
+its mask, *n* = 3, frees the partition for a header 11 edges after it.) While
+keys hold the write back, or the core is in reset, the partition stays busy.
+
+The write. The request rises at the second ``ring_clk`` edge after the
+command's last data word is sampled, and passes a two-flop synchronizer into
+``clk``. The scheduler writes the command at the first ``clk`` edge at which
+it sees the request, has not yet acknowledged it, the core is not in reset
+(``rst_n`` sampled at 1 at the edge before) and the stage that reads the
+target memory holds no key: at edge *w* that is a key sampled at edge
+*w* - 1 (root table), *w* - 2\ *k* (node level *k*), *w* - 15 (result
+array) or *w* - 16 (rule SRAMs) and not lost to a core reset, whether or not
+its walk reaches that memory. It then raises the acknowledge, which passes a
+two-flop synchronizer back into ``ring_clk``. The partition drops the request one
+edge after it sees the acknowledge, the scheduler drops the acknowledge one
+``clk`` edge after it sees the request low, and the partition is free again
+once it sees the acknowledge low. Data words beyond the ones that the
+command's length carries are ignored, as the command format says.
+
+Resets at the partition
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Both resets are synchronous at the partition's ports, active low and
+registered once inside, so a reset sampled at an edge acts from the next
+edge of its clock. Both clocks run while either reset is low. SRAM contents
+survive both resets. The top's reset controller delivers each reset for at
+least the minimum below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 26 29 29
+
+   * - Reset
+     - Minimum low time at the partition
+     - Clears
+     - Keeps
+   * - ``rst_n``
+     - 3 ``ring_clk`` cycles (12 ns, 13 ``clk`` cycles at 943 ps, 15 at
+       833 ps)
+     - Keys in flight, both outputs, the scheduler and the acknowledge
+     - Ring words, framing, the held command and its request
+   * - ``ring_rst_n``
+     - 2 ``ring_clk`` cycles (8 ns)
+     - Ring words in flight, ``ring_out_valid``, framing, a command being
+       taken, the request
+     - Keys in flight and both match outputs, the held command's memory
+       code, address and data
+
+Core reset alone. The match outputs follow the rule of `Lookups at the
+partition`_. No table write is done while the core is in reset, that is at
+any ``clk`` edge that follows an edge at which ``rst_n`` was sampled at 0. The
+ring side goes on as before: words pass and are taken as usual. A command
+held when the core reset came, or taken during it (``ring_hold`` at 0), is
+written after the reset ends, at the first edge at which no key reads its
+memory. One that was written and whose acknowledge the reset cleared is
+written a second time, with the same word, if the core still sees its
+request when the reset ends.
+
+Ring reset alone. Words sampled at ``ring_in`` while the reset is low, and
+those on their way out when it was sampled, are lost (the ``ring_out_valid``
+rule above). The first word that is carried is one sampled at the second
+``ring_clk`` edge after the last edge that sampled ``ring_rst_n`` at 0; it
+is framed as a header. A held command whose request the reset drops is
+written whole, if the core saw the request and found its memory free before
+it saw the request fall, or else not at all; the core sees the request fall
+within three ``clk`` cycles, before the partition can take a new command.
+Keys flow through a ring reset unchanged.
+
+Both resets together. Each does what it does alone. A held command that
+has not been written when the core reset is sampled, and whose request the
+ring reset drops while ``rst_n`` is still sampled at 0 at the first ``clk``
+edge after the request falls, is never written: the core can't write during
+its reset and no longer sees the request after it. (The request falls at the
+second ``ring_clk`` edge after the first edge that samples ``ring_rst_n`` at
+0.) A lookup of its address then reads the word that was there before.
+
+Power-up. Every register starts unknown, and the memories hold unknown
+words. Both resets are low from power-up, each for at least its minimum,
+and ``rst_n`` rises no earlier than ``ring_rst_n``, so that the ring reset
+has dropped any request of the unknown state before the core can write. The
+rules of this section then hold from the second ``clk`` edge of the core
+reset and the third ``ring_clk`` edge of the ring reset.
