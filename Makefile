@@ -233,11 +233,12 @@ bench-check-field: sram-views
 bench-check-top: sram-views
 	$(SIGNOFF) run signoff/pcl_top.toml --only $(BENCH_CHECKS) --out $(CHECK_DIR)/top_bench
 
-ci: lint bench-check bench-check-eco grade-bench-check node-check ci-flow field-equiv field-early top-early eco-early \
+ci: lint bench-check bench-check-eco grade-bench-check node-check parity-check parity-check-faults ci-flow field-equiv field-early top-early eco-early \
 	eco2-early eco2-checks-selftest grade-early
 
 include scripts/checks.mk
 include tb/sim.mk
+include tb/parity_check.mk
 include scripts/signoff.mk
 include scripts/exceptions.mk
 include scripts/handoff.mk
