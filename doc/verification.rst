@@ -678,7 +678,48 @@ it, and sticks or inverts the parity bit or one data bit inside the check.
 A check that also ran in cycles without a key can't be seen at the ports,
 because the result register clears ``result_error`` whenever
 ``result_valid`` is 0. The bench drives random parity in those cycles all
-the same, but such a change passes.
+the same, but such a change passes. The unit bench below covers both parts.
+
+Unit bench of the check
+~~~~~~~~~~~~~~~~~~~~~~~
+
+``tb/pcl_parity_check_tb.sv`` drives ``pcl_parity_check`` at its own ports,
+taken from release 1.1's patched copy of the RTL, in two instances on the
+same inputs: one with the top's 20 stages and one with 3. A flag of a key
+sampled at edge *e* must show after edge *e* + ``STAGES`` - 1, which is
+``STAGES`` edges after the top's key register, unless a reset is sampled in
+between. The bench keeps the flags in flight in a queue for each instance and
+checks ``error`` after every edge, in reset and out of it.
+
+It sends every field alone with its parity bit inverted and with one data
+bit inverted, several bad fields together, two inversions in one field
+(good again), bad keys without ``key_valid``, a bad key at every place in
+the line when a reset comes (each followed by a bad key right after the
+reset), and 6,000 random cycles with idle gaps and resets of one to four
+edges. ``make parity-check`` runs it in Verilator and in the simulator, and
+both print the same counts: 7,912 edges, 2,851 bad keys, 1,489 bad keys
+without ``key_valid``, 247 edges in reset, 2,235 flags shown by the 20-stage
+line and 616 lost in reset.
+
+``make parity-check-faults`` makes two faulty copies of the module with
+``sed``, stops if a pattern left the module unchanged, and passes only when
+the bench fails on each.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 16 50
+
+   * - Planted fault
+     - Failed checks
+     - First failure
+   * - ``key_valid &`` taken off the line's input
+     - 2,645
+     - ``error`` 1 after edge 123 of the 3-stage line, from a bad key
+       without ``key_valid`` at edge 121
+   * - The flag line's reset taken away
+     - 947
+     - ``error`` 1 after edge 200 of the 3-stage line, from a bad key
+       sampled with the reset at edge 198
 
 
 The 1.2 GHz grade
@@ -776,11 +817,11 @@ Not checked
 * The partition's ports, which the bench sees only through the top.
 * Netlists. Gate-level runs belong to the full sign-off, which was not run
   here.
-* Two parts of the parity check that can't be seen at the ports: the
-  ``key_valid`` term of the check (a check that also ran in cycles without a
-  key gives the same results, since the result register clears
-  ``result_error`` whenever ``result_valid`` is 0) and the reset of the flag
-  line (the valid line masks whatever the flag line holds after a reset).
+* At the top's ports, two parts of the parity check: the ``key_valid``
+  term (the result register clears ``result_error`` whenever
+  ``result_valid`` is 0) and the reset of the flag line (the valid line
+  masks whatever the flag line holds after a reset). The unit bench of the
+  check covers both at the module's ports.
 
 
 Running
