@@ -762,7 +762,8 @@ Every other header leaves untaken, and every data word leaves unchanged. A
 taken command raises its request at the second ``ring_clk`` edge after its
 last data word is sampled, and is then written. A taken command cut short by
 a word with ``valid`` at 0, or met by a ring reset sampled before its request
-rises, is not written, although its header has already left taken.
+rises, is not written, although its header has already left taken. The
+partition is then free for the next header.
 
 Busy. The partition is busy from the edge after it samples a header that it
 takes until its ``ring_clk`` side has seen the acknowledge of the write fall
@@ -780,8 +781,8 @@ it sees the request, has not yet acknowledged it, the core is not in reset
 (``rst_n`` sampled at 1 at the edge before) and the stage that reads the
 target memory holds no key: at edge *w* that is a key sampled at edge
 *w* - 1 (root table), *w* - 2\ *k* (node level *k*), *w* - 15 (result
-array) or *w* - 16 (rule SRAMs) and not lost to a core reset, whether or not
-its walk reaches that memory. It then raises the acknowledge, which passes a
+array) or *w* - 16 (rule SRAMs) that no core reset has cleared before edge
+*w*, whether or not its walk reaches that memory. It then raises the acknowledge, which passes a
 two-flop synchronizer back into ``ring_clk``. The partition drops the request one
 edge after it sees the acknowledge, the scheduler drops the acknowledge one
 ``clk`` edge after it sees the request low, and the partition is free again
@@ -807,7 +808,7 @@ least the minimum below.
      - Keeps
    * - ``rst_n``
      - 3 ``ring_clk`` cycles (12 ns, 13 ``clk`` cycles at 943 ps, 15 at
-       833 ps)
+       833 ps), or one ``clk`` cycle while no command is held
      - Keys in flight, both outputs, the scheduler and the acknowledge
      - Ring words, framing, the held command and its request
    * - ``ring_rst_n``
@@ -818,7 +819,11 @@ least the minimum below.
        code, address and data
 
 Core reset alone. The match outputs follow the rule of `Lookups at the
-partition`_. No table write is done while the core is in reset, that is at
+partition`_, for a core reset of any length. The minimum length protects
+the handshake of a command in transfer, whose acknowledge the ring side must
+see fall: while the partition holds no command (it is not busy and has taken
+nothing since), a core reset as short as one ``clk`` edge clears the key
+pipeline and both outputs exactly as that rule gives. No table write is done while the core is in reset, that is at
 any ``clk`` edge that follows an edge at which ``rst_n`` was sampled at 0. The
 ring side goes on as before: words pass and are taken as usual. A command
 held when the core reset came, or taken during it (``ring_hold`` at 0), is
@@ -842,7 +847,7 @@ has not been written when the core reset is sampled, and whose request the
 ring reset drops while ``rst_n`` is still sampled at 0 at the first ``clk``
 edge after the request falls, is never written: the core can't write during
 its reset and no longer sees the request after it. (The request falls at the
-second ``ring_clk`` edge after the first edge that samples ``ring_rst_n`` at
+``ring_clk`` edge that follows the first edge that samples ``ring_rst_n`` at
 0.) A lookup of its address then reads the word that was there before.
 
 Power-up. Every register starts unknown, and the memories hold unknown
