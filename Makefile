@@ -238,6 +238,7 @@ ci: lint bench-check bench-check-eco grade-bench-check node-check parity-check p
 
 include scripts/checks.mk
 include tb/sim.mk
+include tb/field.mk
 include tb/parity_check.mk
 include scripts/signoff.mk
 include scripts/exceptions.mk

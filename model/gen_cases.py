@@ -725,6 +725,11 @@ def main():
     global out_dir
     out_dir = args.out
     os.makedirs(out_dir, exist_ok=True)
+
+    # The partition bench's cases draw from a stream of their own, so the files below stay as they were
+    from gen_field_cases import write_field_cases
+    write_field_cases(out_dir, random.Random(args.seed + 2))
+
     rng = random.Random(args.seed)
 
     classifier, keys = directed_cases(rng)
