@@ -233,7 +233,8 @@ bench-check-field: sram-views
 bench-check-top: sram-views
 	$(SIGNOFF) run signoff/pcl_top.toml --only $(BENCH_CHECKS) --out $(CHECK_DIR)/top_bench
 
-ci: lint bench-check bench-check-eco grade-bench-check node-check parity-check parity-check-faults ci-flow field-equiv field-early top-early eco-early \
+ci: lint cases-check bench-check bench-check-eco grade-bench-check node-check parity-check parity-check-faults \
+	field-bench field-bench-four-state ci-flow field-equiv field-early top-early eco-early \
 	eco2-early eco2-checks-selftest grade-early
 
 include scripts/checks.mk

@@ -94,3 +94,24 @@ reason = "four-phase request and acknowledge of a table write, each through its 
 scheme = "qualified"
 from = ["u_ring_node.command_address", "u_ring_node.command_data", "u_ring_node.command_masked", "u_ring_node.command_memory"]
 reason = "the held command is stable from one ring cycle before the request rises until the acknowledge is seen, and the write scheduler uses it only while the synchronized request is up"
+
+# The partition at its own ports, against the model's cases
+[[extra_bench]]
+top = "pcl_field_tb"
+files = ["tb/pcl_field_tb.sv"]
+inc = ["rtl", "tb"]
+timescale = "1ns/1ps"
+plusargs = [
+    "+test=lookups +seed=1 +part_id=5",
+    "+test=lookups +seed=2 +part_id=2",
+    "+test=commands +seed=3 +part_id=0",
+    "+test=errors +seed=4 +part_id=7",
+    "+test=core_reset +seed=5 +part_id=1",
+    "+test=ring_reset +seed=6 +part_id=6",
+    "+test=both_resets +seed=7 +part_id=4",
+    "+test=random_start +seed=8 +part_id=3 +verilator+rand+reset+2 +verilator+seed+1",
+    "+test=random_start +seed=9 +part_id=6 +verilator+rand+reset+2 +verilator+seed+2",
+    "+test=random_start +seed=10 +part_id=1 +verilator+rand+reset+2 +verilator+seed+3",
+    "+test=traffic +seed=11 +part_id=3",
+    "+test=traffic +seed=12 +part_id=7",
+]

@@ -102,3 +102,24 @@ reason = "the held command is stable from one ring cycle before the request rise
 start = "build/pcl_field/final/pcl_field.def"
 keep = ["outline"]
 reason = "the 1.2 GHz grade drops into the place of release 1.1, whose partition is release 1.0's, so the outline stays"
+
+# The partition at its own ports, against the model's cases
+[[extra_bench]]
+top = "pcl_field_tb"
+files = ["tb/pcl_field_tb.sv"]
+inc = ["rtl", "tb"]
+timescale = "1ns/1ps"
+plusargs = [
+    "+test=lookups +seed=1 +part_id=5",
+    "+test=lookups +seed=2 +part_id=2",
+    "+test=commands +seed=3 +part_id=0",
+    "+test=errors +seed=4 +part_id=7",
+    "+test=core_reset +seed=5 +part_id=1",
+    "+test=ring_reset +seed=6 +part_id=6",
+    "+test=both_resets +seed=7 +part_id=4",
+    "+test=random_start +seed=8 +part_id=3 +verilator+rand+reset+2 +verilator+seed+1",
+    "+test=random_start +seed=9 +part_id=6 +verilator+rand+reset+2 +verilator+seed+2",
+    "+test=random_start +seed=10 +part_id=1 +verilator+rand+reset+2 +verilator+seed+3",
+    "+test=traffic +seed=11 +part_id=3",
+    "+test=traffic +seed=12 +part_id=7",
+]

@@ -24,7 +24,7 @@ FIELD_ARGS_random_start_3 = +test=random_start +seed=10 +part_id=1 +verilator+ra
 FIELD_ARGS_traffic_1 = +test=traffic +seed=11 +part_id=3
 FIELD_ARGS_traffic_2 = +test=traffic +seed=12 +part_id=7
 
-.PHONY: field-bench field-bench-four-state field-cases-check
+.PHONY: field-bench field-bench-four-state
 
 # One line a run with its time and first failure; every run goes, and the
 # target fails at the end if any did
@@ -56,9 +56,3 @@ field-bench-four-state: $(FIELD_SOURCES) $(FIELD_CASES)
 		$(FIELD_ARGS_$(run)) +period_ns=$(FIELD_PERIOD) > $(FIELD_BUILD)/four_state/$(run).f; \
 	( $(call simulate_rtl,$(FIELD_BUILD)/four_state/$(run).f,pcl_field_tb,$(FIELD_BUILD)/four_state/$(run).log,300) ) > /dev/null; \
 	$(call field_report,$(run),$(FIELD_BUILD)/four_state/$(run).log);) exit $$status
-
-# Every case file, the partition's among them, must be what the model writes today
-field-cases-check:
-	rm -rf $(FIELD_BUILD)/cases
-	python3 model/gen_cases.py --out $(FIELD_BUILD)/cases > /dev/null
-	diff -r $(FIELD_BUILD)/cases tests/cases
