@@ -516,3 +516,58 @@ release 1.1's drop figures, the per-copy limit) are not listed.
      - The hand-off's supply section, grid description and a list of
        changed layers and rerouted nets are written for release 1.2.
      - ``make eco2-handoff-check``
+
+
+The partition at its own ports
+------------------------------
+
+The partition's section of the interface specification was written out in
+full as the released RTL behaves, and the partition bench was then written
+from that section alone and run on the released RTL. Where the two
+disagreed, the RTL was kept (it is released) and the specification was
+checked against it and corrected, as M1 to M4 below. Every item is a
+wording of the specification, and none needed a change to the RTL.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 32 30 25
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - M1
+     - medium
+     - The specification said that a ring reset drops a held request at
+       the second ``ring_clk`` edge after its first low sample. The RTL
+       drops it at the next edge, as the partition's general reset rule
+       gives. A bench that followed the old text failed ``ring_reset``,
+       ``both_resets`` and both ``traffic`` runs.
+     - The text gives the next edge.
+     - ``ring_reset``, ``both_resets``, ``traffic``
+   * - M2
+     - low
+     - The busy window was defined up to the write's acknowledge, which a
+       command cut by a word with ``valid`` at 0 never gets.
+     - A cut command frees the partition for the next header.
+     - ``commands``, a header right after a cut
+   * - M3
+     - low
+     - The write-slot rule counted keys "not lost to a core reset", which
+       read literally would let a reset after the write edge free the slot.
+     - The rule counts keys that no reset has cleared before the write
+       edge.
+     - ``core_reset``
+   * - M4
+     - medium
+     - The core reset's minimum length bound the match outputs too, so no
+       test inside the specification could show a valid bit that the reset
+       fails to clear at level 2 (mutant 90): after a reset of the minimum
+       length it carries only unknown SRAM read data. The RTL clears every
+       valid bit in one edge, and the minimum only protects the handshake
+       of a command in transfer.
+     - The specification states that the lookup rule holds for a core
+       reset of any length, and that one ``clk`` cycle is enough while no
+       command is held.
+     - ``core_reset``, resets of one to four cycles

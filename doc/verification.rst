@@ -5,7 +5,10 @@ Borage-PCL is verified at the ports of ``pcl_top`` by one self-checking
 testbench, ``pcl_tb``. The expected answers come from a reference model written
 from the interface specification, not from the RTL. The partitions are tested
 where they stand, through the top, and the partition's own sign-off runs the
-same testbench with ``g_field[0].u_field`` named as the instance under test.
+same testbench with ``g_field[0].u_field`` named as the instance under test. A
+second bench, ``pcl_field_tb``, tests the partition at its own ports (see
+`Partition bench`_), and unit benches test the ring node and the key parity
+check at theirs.
 
 The work is split three ways:
 
@@ -52,7 +55,8 @@ The case files are ``$readmemh`` text with a comment line on top. Each ends
 with a line of ``f`` digits. ``make cases`` writes them again and
 ``make cases-check`` fails when the committed files differ from what the model
 writes. The model reads ``RULES`` from ``rtl/pcl_config.vh``, so the cases must
-be written again whenever it changes. They take about 1.3 MB in all.
+be written again whenever it changes. They take about 1.5 MB in all, 0.2 MB
+of it for the partition bench.
 
 .. list-table::
    :header-rows: 1
@@ -501,18 +505,204 @@ ninth survived once the tables had been written again. Each is now caught.
      - The new tables used labels below 128 there
      - ``directed``, merge labels spread over every address bit
 
-Three mutants of the partition's own sign-off survive, and no test at the
-top's ports can catch them:
+Three mutants of the partition's own sign-off survive this bench, because
+no test at the top's ports can catch them. The partition bench catches all
+three (`Partition bench`_).
 
 * ``field_valid_q`` and the level-2 ``out_valid`` taking 1 instead of 0 in
   reset. The extra valid bit runs down the partition one cycle after the
   partition leaves reset, in a cycle in which the top carries no key, so its
   vector is dropped by the result register. The partition's own
-  ``match_vector`` is then not 0 without a key, which only a bench at the
-  partition's ports could see.
-* The write scheduler writing while the core is in reset. The held command is
-  written during the reset as well as after it, the word is the same, and no
-  key can give a result while the core is in reset.
+  ``match_vector`` is then not 0 without a key.
+* The write scheduler writing while the core is in reset. At the top the
+  held command is written during the reset as well as after it, with the same
+  word, and no key can give a result while the core is in reset.
+
+
+Partition bench
+---------------
+
+``tb/pcl_field_tb.sv`` has ``pcl_field`` as its design under test, driven
+at its own ports as the partition's section of the interface specification
+allows, and checks both outputs after every ``clk`` edge and both ring
+outputs after every ``ring_clk`` edge by that section's rules. ``clk`` runs
+at ``+period_ns`` (0.943 ns by default, 0.833 ns for the 1.2 GHz grade) and
+``ring_clk`` at 4.0 ns, 0.5 ps off the ``clk`` grid so that no two edges
+meet and every crossing has one outcome. Resets are timed in ns and turned
+into whole cycles of the run's period. ``scan_en``, ``test_mode`` and
+``scan_in`` stay at 0.
+
+The expected vectors come only from the case files. The bench tracks what
+the specification lets a host know: the busy window of each taken command,
+the request two ring edges after its last data word, the two-flop crossings
+and the write at the first edge whose stage is free, so that each key must
+see exactly the old word or the new one. Where the specification leaves the
+outcome open (a command met by a ring reset after its request rose), the
+bench accepts both and follows whichever the keys show. The bench plays the
+ring host with fillers around its own commands (commands to the other seven
+partitions, headers already taken, illegal memory codes and lengths, data
+words that would be taken if they were framed as headers), and drives random
+``field_data`` in cycles without a key.
+
+Cases
+~~~~~
+
+``model/gen_field_cases.py`` writes four files, which ``model/gen_cases.py``
+calls from a random stream of its own, so every older case file comes out
+byte for byte as before. Commands are written for partition 0, and the bench
+puts its ``part_id`` into each header.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 72
+
+   * - File
+     - Contents
+   * - ``field_load.mem``
+     - 2,507 commands that load a table of 256 prefixes, each with its own
+       rule vector, so that every rule SRAM address and every result-array
+       address is in use
+   * - ``field_keys.mem``
+     - 2,204 keys with their answer in up to four table states: the line of
+       ``field_vectors.mem`` with the expected vector, or the error bit
+   * - ``field_vectors.mem``
+     - 263 vectors, the zero vector first
+   * - ``field_commands.mem``
+     - A change and its undoing at each of the 14 memories, double-bit
+       errors at every node level and more, and six single-bit errors
+
+The table has no /0, root prefixes of /3 to /7, four top bytes with a single
+chain of a /29 and a /32, and shared paths under other top bytes. The
+generator asserts that every label (0 to 255) and every result-array address
+is the answer of some key, and that walks end at the root and at every level,
+with and without a match. The keys fall in groups: 738 that end at every
+label, 112 that end at every depth, 600 that reach level 6 and 200 random
+fields; their walks end at levels 0 to 6 46, 85, 146, 149, 149, 134 and 741
+times. Each change and each injection has keys that read the changed word.
+
+Runs
+~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 52 26
+
+   * - Run
+     - Sends and checks
+     - Keys, vectors checked, commands
+   * - ``lookups``, seeds 1 and 2
+     - Keys of every label and depth, then deep and random keys, back to
+       back and with idle cycles
+     - 6,800 keys, 6,800 vectors
+   * - ``commands``
+     - The busy window at every memory (a header *n* + 7 edges after a taken
+       one refused, *n* + 8 taken), ``ring_hold`` at the header's edge and
+       at the edges around it, untaken commands (taken bit set, another
+       partition, memory codes 14 and 15, illegal lengths) and cut commands
+       that change nothing, a change and its undoing at every memory, and
+       rewrites under keys with ``ring_hold`` at random
+     - 8,511 keys; 2,733 taken, 78 refused, 3,043 forwarded
+   * - ``errors``
+     - Double-bit errors at every level through the mask words and
+       single-bit errors, each with keys that read the word
+     - 4,125 keys, 582 with ``match_error``
+   * - ``core_reset``
+     - ``rst_n`` at its minimum under keys and ring traffic, with a change
+       held under back-to-back keys, taken in the reset, written just
+       before it, or refused by ``ring_hold``; hitting fields in the reset, a
+       key at *L* + 1 that must be lost and one at *L* + 2 that must not, a
+       command at the first ring edge after it; two 150 ns resets; then
+       resets of one to four cycles with no command held under
+       back-to-back hitting keys and a quiet spell after
+     - 4,026 keys, 807 lost; 22 resets
+   * - ``ring_reset``
+     - ``ring_rst_n`` for two ring cycles under back-to-back keys at offsets
+       from a change's header, the change resent as the first word carried
+     - 12,180 keys; 37 resets
+   * - ``both_resets``
+     - A change held under back-to-back keys, then the core reset and a ring
+       reset inside it: keys after both must see the old word until the
+       host resends it
+     - 2,173 keys, 254 lost; 9 of each reset
+   * - ``random_start``, three
+     - Random values on every input, then both resets from time 0 with
+       ``rst_n`` rising after ``ring_rst_n``, the table loaded from unknown
+       memories, and core resets under keys
+     - about 1,950 keys each
+   * - ``traffic``, seeds 11 and 12
+     - Rounds of every kind above in random order and at random phases
+     - about 7,600 keys each
+
+Each run uses its own ``part_id``. The counts are from ``make field-bench``
+at 0.943 ns (run 312). The twelve runs take 3.9 s together there and a
+little longer at 0.833 ns, and all pass in the simulator as well
+(``make field-bench-four-state``; its ``random_start`` runs start from
+unknown values rather than random ones).
+
+Seen to fail. With one vector of a copy of the cases altered (``+cases=DIR``
+points the bench at it), ``lookups`` fails at the first key that reads it:
+``key of edge 106920 (field 2ea20000, line 234 of field_keys.mem, state 0)
+gave a vector of no entry error 0, expected vector 100 error 0``.
+
+Mutants
+~~~~~~~
+
+Sign-off counts the bench as an ``[[extra_bench]]`` of both partition
+configurations, for coverage and mutants. Its draw is unchanged.
+The table gives sign-off's mutant check before and after, on the same
+draw (``signoff run ... --only design,bench,coverage,mutants``, run 312).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 19 19 19 19
+
+   * - Configuration
+     - All, before
+     - Control, before
+     - All, after
+     - Control, after
+   * - ``pcl_field`` (943 ps)
+     - 29 of 30
+     - 18 of 20
+     - 30 of 30
+     - 20 of 20
+   * - ``pcl_field_1200`` (833 ps)
+     - 29 of 30
+     - 18 of 20
+     - 30 of 30
+     - 20 of 20
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 64
+
+   * - Survivor before
+     - Caught now by
+   * - 6: ``field_valid_q`` taking 1 in reset
+     - ``core_reset``: a field that hits, sampled at the edge after the
+       reset (*L* + 1), must give no vector. Sign-off's table names a
+       ``random_start`` run, which fails on it too.
+   * - 90: level 2's ``out_valid`` taking 1 in reset
+     - ``core_reset``, the resets of one to four cycles: the level's data
+       registers still hold a real key when the reset ends, so the phantom
+       walks on and gives that key's vector in the quiet spell. After a
+       reset at the minimum length the phantom carries only the root
+       SRAM's read data from cycles without a read, which the kit's model
+       gives as unknown, so a reset of that length shows it only where the
+       value that Verilator puts in for the unknown happens to hit (as with
+       its seed 1 in ``core_reset``), and as an unknown vector in the
+       four-state simulator.
+   * - 92: the write scheduler writing while the core is in reset
+     - ``both_resets``: a root change held under back-to-back keys, the core
+       reset, a ring reset inside it, and keys after both that must read the
+       old word until the host resends the change. Sign-off's table names a
+       ``random_start`` run, whose resets under keys fail on it too.
+
+Each catch was also run alone on a copy of the RTL with the mutant written
+in, in Verilator at both periods. Coverage stays at 139 of 139 lines and 62
+of 62 branches in both configurations, as the top's bench alone already
+gave. At a release, sign-off counts the design's own bench alone, which
+still gives 29 of 30 and 18 of 20 (96.7% and 90%, against its 85% and 70%).
 
 
 Key parity
@@ -743,16 +933,19 @@ keys in cycles, so the workload sends one key a cycle at the new period.
    * - Partition (``pcl_field_1200``)
      - 12 runs pass, 1,200.5 Mlookups/s, 23 cycles
      - 139 of 139, 62 of 62
-     - 29 of 30, 18 of 20
+     - 29 of 30, 18 of 20 (30 of 30, 20 of 20 with the partition bench,
+       run 312)
    * - Top (``pcl_top_1200``)
      - 12 runs pass
      - 207 of 207, 82 of 82
      - 30 of 30, 20 of 20
 
-The partition's three survivors are the same three as in release 1.0's
-draw, since the grade keeps the partition's RTL: ``field_valid_q`` and the
-level-2 ``out_valid`` taking 1 in reset, and the write scheduler writing
-while the core is in reset. The results above say why no port shows them.
+The top's bench leaves the same three partition mutants as in release
+1.0's draw, since the grade keeps the partition's RTL: ``field_valid_q`` and
+the level-2 ``out_valid`` taking 1 in reset, and the write scheduler writing
+while the core is in reset. The partition bench, which ``pcl_field_1200``
+also counts and which runs there at 833 ps, catches all three
+(`Partition bench`_).
 
 
 The grid ECO
@@ -814,7 +1007,14 @@ Not checked
   12 ns after ``rst_n`` falls, or that is sent after the rise and before the
   12th ring edge, and of a key sampled between 20 ns after the fall and the
   20th edge after the rise. Either is accepted.
-* The partition's ports, which the bench sees only through the top.
+* At the partition's ports: ``scan_out``, ``scan_en`` and ``test_mode``
+  (held at 0), core resets shorter than the minimum while a command is held,
+  and periods other than 0.943 and 0.833 ns. The partition bench's
+  ``random_start`` runs start from unknown values in the four-state
+  simulator, not from random ones.
+* The partition bench at gate level. Sign-off's gate-level runs and its
+  bench check run the design's own bench alone, and at a release its
+  coverage and mutant checks count that bench alone too.
 * Netlists. Gate-level runs belong to the full sign-off, which was not run
   here.
 * At the top's ports, two parts of the parity check: the ``key_valid``
@@ -848,6 +1048,12 @@ Running
      - Both
    * - ``node-check``
      - The ring node's held command, in both simulators
+   * - ``field-bench``, ``field-bench-four-state``
+     - The partition bench's twelve runs in Verilator (``FIELD_PERIOD``
+       gives the period, 0.943 ns by default) or in the simulator
+   * - ``parity-check``, ``parity-check-faults``
+     - The parity check's unit bench in both simulators, and its two
+       planted faults, which must fail
    * - ``eco-model-check``, ``eco-cases-check``, ``eco-sim``
      - The same on release 1.1's patched copy of the sources, with the
        ``parity`` run added

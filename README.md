@@ -52,6 +52,15 @@ Releases 1.0 (commit e35d625, runs 210 and 211) and 1.1 (commit e2b9ff7,
 run 213) are signed off and unchanged; release 1.2 takes release 1.1's
 place for the 600 Gb/s pipelines.
 
+Since then the partition is also tested at its own ports, and the key
+parity check at its own (run 312, commit 54b12b6), with no change to the
+RTL, the layouts or any release. On the working build, whose released
+files equal the hashes (15 of 15), `signoff run signoff/pcl_field.toml`
+and `signoff run signoff/pcl_field_1200.toml` gave SIGNOFF PASS with the
+partition bench counted and `lock` passing, and every recorded figure as
+before. The top-level sign-offs were not run again, since nothing that
+they read changed.
+
 ## Targets and results
 
 Release 1.0's figures come from run 210 (commit e35d625), release 1.1's
@@ -85,7 +94,7 @@ SRAM rest on its typical-only view and are estimates.
 | Top pins | release 1.1's for 1.2 and 2.0 | 406 | 414 (8 new) | release 1.1's, 0 changes | release 1.1's, 0 changes |
 | DRC, LVS | clean | pass | pass | pass | pass |
 | Coverage, lines and branches | 90% | 100%, 100% | 100%, 100% | 100%, 100% | 100%, 100% |
-| Mutants caught, partition and top | 26 of 30, 14 of 20 in control | 29/30 18/20, 30/30 20/20 | 30/30, 20/20 | 30/30, 20/20 | 29/30 18/20, 30/30 20/20 |
+| Mutants caught, partition and top | 26 of 30, 14 of 20 in control | 30/30 20/20 (run 312), 30/30 20/20 | release 1.0's partition, 30/30 20/20 | release 1.0's partition, 30/30 20/20 | 30/30 20/20 (run 312), 30/30 20/20 |
 | ECO size | 1.1: 720 added, 2 removed, 1,100 nets; 1.2: 0 cells, 59 nets | | 659, 2, 0, 0, 1,082 nets | 0, 0, 0, 0, 57 (59 with the supply nets) nets | |
 
 Sign-off reads copies of the SRAM views with their power tables at zero, so
@@ -103,17 +112,27 @@ Closed:
 - Specification (doc/plan.rst, with the 1.2 GHz grade's section,
   doc/interface.rst), design reviews (doc/design_review.rst: ECO 1's E1 to
   E4, the grade's G1 to G4 and H1 to H6, the grid ECO's K1 to K3 and its
-  independent review L1 to L8), test plan (doc/verification.rst), physical
-  design of both levels (doc/physical.rst, doc/physical_top.rst, with ECO
-  1's stage, the grade and the grid ECO) and integration notes
-  (doc/integration.rst, with what the chip team takes again and keeps for
-  each release).
+  independent review L1 to L8, and M1 to M4, the corrections of the
+  partition's specification that its bench showed), test plan
+  (doc/verification.rst), physical design of both levels (doc/physical.rst,
+  doc/physical_top.rst, with ECO 1's stage, the grade and the grid ECO) and
+  integration notes (doc/integration.rst, with what the chip team takes
+  again and keeps for each release).
 - RTL at 768 rules, lint-clean at 384 to 768, frozen at 8a369ff. Release
   1.0's RTL is locked, ECO 1 is a patch to a copy of it (eco/rtl.patch), and
   releases 1.2 and 2.0 use release 1.1's RTL unchanged.
 - Reference model, cases and the self-checking top-level bench, locked since
   release 1.1 with nothing pending (twelve runs, both simulators), and a
   unit bench of the ring node's held command.
+- The partition tested at its own ports (run 312): its section of
+  doc/interface.rst now says what every port shows in every cycle, in and
+  after each reset, and `tb/pcl_field_tb.sv` checks that in twelve runs at
+  943 and 833 ps against cases that the model writes. Both partition
+  configurations count it as an extra bench, and their mutant checks catch
+  30 of 30 and 20 of 20, the three partition mutants that the top's bench
+  leaves among them. A unit bench of the key parity check covers its
+  `key_valid` term and the reset of its flag line, and fails on a copy
+  with either taken away.
 - Releases 1.0, 1.1 and 2.0 rebuilt byte for byte by `make signoff`
   (netlists, DEF and GDS against run 306's hashes, which equal run 213's
   for releases 1.0 and 1.1).
@@ -138,9 +157,11 @@ Open:
 - The SRAMs have no layout in the kit, so the GDS holds them empty and DRC
   and LVS see their abstracts. Their timing and power are estimates.
 - Sign-off's DRC samples windows of each die, not the whole of it.
-- Two parts of the parity check can't be seen at the ports, so no test
-  covers them: the `key_valid` term of the check and the reset of the flag
-  line (doc/verification.rst).
+- At a release, sign-off counts only the design's own bench for coverage
+  and mutants, and for the partition that is the top's bench: 29 of 30 and
+  18 of 20 there (over the 26 and 14 that it asks), with the three mutants
+  that only the partition bench catches. Sign-off's gate-level runs do not
+  run the partition bench either.
 - Release 1.2's rerouted nets keep the plain spacing of a clock wire at 13
   shapes on M2 beside cell pins (build/pcl_top_eco2/final/clock_spacing.rpt);
   on M3 to M7 they keep the clock rule's spacing. The flow's timing
@@ -156,9 +177,12 @@ The test command, which CI runs on every landing (about 12 minutes here):
 
     make tools-check ci
 
-It lints the RTL at every rule count, runs the sign-off's source, bench,
-coverage and mutant checks on both levels of release 1.0, on release 1.1's
-top and on both levels of release 2.0, runs the ring node's unit bench,
+It lints the RTL at every rule count, checks that the committed cases are
+what the model writes, runs the sign-off's source, bench, coverage and
+mutant checks on both levels of release 1.0, on release 1.1's top and on
+both levels of release 2.0 (the partition's with the partition bench), runs
+the partition bench in both simulators, the unit benches of the ring node
+and of the parity check and the parity check's planted faults,
 takes the partition through global placement with its floorplan check,
 proves that netlist equal to the RTL, runs the early sign-off of both
 levels, of release 1.1's synthesized top under its own and under release
@@ -191,7 +215,7 @@ named in [tools/README.rst](tools/README.rst).
 | Folder | Contents |
 |---|---|
 | rtl/ | Verilog, one module per file; `pcl_config.vh` sets the rule count |
-| tb/ | top-level testbench, ring node unit bench, SRAM models, four-state bench |
+| tb/ | top-level testbench, partition testbench, unit benches of the ring node and the parity check, SRAM models, four-state bench |
 | model/ | reference model and the generator of tests/cases/ |
 | constraints/ | SDC of each level, both modes |
 | flow/ | layout scripts of each level, ECO 1's stage (flow/pcl_top_eco1), the grid ECO (flow/pcl_top_eco2), the 1.2 GHz grade (flow/grade.mk), GDS merge, hand-off views |
