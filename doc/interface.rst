@@ -604,7 +604,8 @@ Capture runs with ``scan_en`` at 0 and ``test_mode`` at 1, so that the SRAMs
 stay off and keep the tables. Their read data then holds its last value,
 which a pattern generator must treat as unknown. Capture pulses come at the
 shift rate. The captured paths are the functional ones, which are timed at
-943 ps in functional mode (833 ps in release 2.0), and only the SRAM enables see ``test_mode`` at 1.
+943 ps in functional mode (833 ps in release 2.0), and only the SRAM enables
+and the write schedulers, which then make no write, see ``test_mode`` at 1.
 The ``clk`` and ``ring_clk`` domains are asynchronous to each other, so each
 capture pulses one of the two clocks, or else masks the first stages of the
 synchronizers between them.
@@ -613,9 +614,9 @@ synchronizers between them.
 Partition ports
 ---------------
 
-``pcl_field`` is hardened once and placed eight times. Every input goes
-straight to a register and every output comes straight from one, so the
-partition adds one cycle at each boundary. A field sampled at ``clk`` edge
+``pcl_field`` is hardened once and placed eight times. Every functional
+input goes straight to a register and every output comes straight from one,
+so the partition adds one cycle at each boundary. A field sampled at ``clk`` edge
 *e* gives its vector at edge *e* + 17.
 
 This section says what is seen at each port of the partition, fully enough
@@ -687,8 +688,15 @@ clock: ``rst_n``, ``field_valid`` and ``field_data`` on ``clk``;
 ``ring_in_data`` on ``ring_clk``. Below, "sampled at edge *t*" is the value
 that the input holds at rising edge *t* of its clock, and an output "after
 edge *t*" is the value that it takes at edge *t* and holds until the next.
-``scan_en`` and ``test_mode`` are 0 in functional mode; in the RTL,
-``scan_out`` is 0 (the chains are stitched in the layout).
+``ring_clk`` runs at 4.0 ns and ``clk`` at 943 ps (833 ps in release 2.0),
+asynchronous to each other. The busy window and the three-cycle figure
+below rely on three ``clk`` periods fitting in one ``ring_clk`` period.
+
+``scan_en`` and ``test_mode`` are 0 in functional mode. ``test_mode`` is
+not registered: it turns off every SRAM read and write, so while it is 1 no
+key reads a table and a held command stays unwritten, which keeps the
+partition busy. ``scan_en`` and ``scan_in`` serve only the scan chains of
+the layout, and in the RTL ``scan_out`` is 0.
 
 Lookups at the partition
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -747,8 +755,8 @@ edge *t* - 1 or *t* - 2, and is otherwise ``ring_in_valid`` sampled at edge
 The partition follows the framing of all traffic as `Command format`_ gives
 it, from the words sampled at ``ring_in``: after a word with ``valid`` at 0
 or after a ring reset, the next valid word is a header, and a header's length
-field says how many data words follow, whether the command is legal,
-addressed here or taken already. A header is forwarded with its taken bit
+field (one less than the number of data words) says how many follow, whether
+the command is legal, addressed here or taken already. A header is forwarded with its taken bit
 set exactly when all of these hold for the header and the values sampled
 with it at the same edge:
 
@@ -774,20 +782,20 @@ for the headers sampled up to *n* + 7 edges after it, and a header sampled
 its mask, *n* = 3, frees the partition for a header 11 edges after it.) While
 keys hold the write back, or the core is in reset, the partition stays busy.
 
-The write. The request rises at the second ``ring_clk`` edge after the
-command's last data word is sampled, and passes a two-flop synchronizer into
-``clk``. The scheduler writes the command at the first ``clk`` edge at which
-it sees the request, has not yet acknowledged it, the core is not in reset
-(``rst_n`` sampled at 1 at the edge before) and the stage that reads the
-target memory holds no key: at edge *w* that is a key sampled at edge
-*w* - 1 (root table), *w* - 2\ *k* (node level *k*), *w* - 15 (result
-array) or *w* - 16 (rule SRAMs) that no core reset has cleared before edge
-*w*, whether or not its walk reaches that memory. It then raises the acknowledge, which passes a
-two-flop synchronizer back into ``ring_clk``. The partition drops the request one
-edge after it sees the acknowledge, the scheduler drops the acknowledge one
-``clk`` edge after it sees the request low, and the partition is free again
-once it sees the acknowledge low. Data words beyond the ones that the
-command's length carries are ignored, as the command format says.
+The write. The request passes a two-flop synchronizer into ``clk``. The
+scheduler writes the command at the first ``clk`` edge at which it sees the
+request, has not yet acknowledged it, the core is not in reset (``rst_n``
+sampled at 1 at the edge before) and the stage that reads the target memory
+holds no key: at edge *w* that is a key sampled at edge *w* - 1 (root
+table), *w* - 2\ *k* (node level *k*), *w* - 15 (result array) or *w* - 16
+(rule SRAMs) that no core reset has cleared before edge *w*, whether or not
+its walk reaches that memory. It then raises the acknowledge, which passes a
+two-flop synchronizer back into ``ring_clk``. The partition drops the
+request one edge after it sees the acknowledge, the scheduler drops the
+acknowledge one ``clk`` edge after it sees the request low, and the
+partition is free again once it sees the acknowledge low. Data words beyond
+the ones that the command's length carries are ignored, as the command
+format says.
 
 Resets at the partition
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -821,8 +829,9 @@ least the minimum below.
 Core reset alone. The match outputs follow the rule of `Lookups at the
 partition`_, for a core reset of any length. The minimum length protects
 the handshake of a command in transfer, whose acknowledge the ring side must
-see fall: while the partition holds no command (it is not busy and has taken
-nothing since), a core reset as short as one ``clk`` edge clears the key
+see fall: while the partition holds no command (it is not busy, and no header
+has been taken since it became free), a core reset as short as one ``clk``
+edge clears the key
 pipeline and both outputs exactly as that rule gives. No table write is done while the core is in reset, that is at
 any ``clk`` edge that follows an edge at which ``rst_n`` was sampled at 0. The
 ring side goes on as before: words pass and are taken as usual. A command
