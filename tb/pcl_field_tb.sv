@@ -51,6 +51,12 @@ module pcl_field_tb;
     clk_high_ns = (period_ps / 2) / 1000.0;
     clk_low_ns = (period_ps - period_ps / 2) / 1000.0;
     core_reset_cycles = ($rtoi(CORE_RESET_NS * 1000.0) + period_ps - 1) / period_ps;
+
+    // The busy window and the crossings assume three clk periods in a ring period
+    if (3.0 * period_ns >= RING_PERIOD) begin
+      $display("BENCH FAIL period %0.3f ns is too long for a %0.1f ns ring clock", period_ns, RING_PERIOD);
+      $finish;
+    end
     forever begin
       #(clk_low_ns) clk = 1'b1;
       #(clk_high_ns) clk = 1'b0;
@@ -1284,6 +1290,26 @@ module pcl_field_tb;
     untaken_round(GROUP_EDIT + 7);
     untaken_round(GROUP_EDIT + 8);
 
+    // Every illegal length at every memory, and the unused memory codes, with data words
+    // that would be taken if they were framed as headers
+    for (memory = 0; memory < 16; memory++)
+      for (int length = 0; length < 4; length++) begin
+        int v;
+        logic [31:0] header;
+        v = copy_command(load_command(load_line_of(memory < MEMORIES ? memory : 0, 0)));
+        header = command_words[v][0];
+        header[27:24] = 4'(memory);
+        header[15:14] = 2'(length);
+        if (header_legal(header))
+          continue;
+        command_words[v][0] = header;
+        command_length[v] = length + 2;
+        for (int w = 1; w < 5; w++)
+          command_words[v][w] = {1'b0, part_id, 4'd0, 8'(w), 16'd0};
+        command_expect[v] = 0;
+        pin_next(v);
+      end
+
     // A change and its undoing at every memory
     for (int group = GROUP_EDIT; group_exists(group); group++)
       edit_round(group);
@@ -1416,8 +1442,75 @@ module pcl_field_tb;
     quiet_after_reset = 0;
   endtask
 
+  // A core reset while keys that meet an uncorrectable node error come out back to
+  // back, so that the reset must clear match_error as well as the vector
+  task automatic error_reset_round(int group);
+    int c;
+    use_keys(group, group);
+    key_shuffle = 1'b1;
+    c = edit_command(group, 0);
+    begin_transition(c, 0, 1);
+    write_command(c);
+    end_transition();
+    start_keys(-1, 0);
+    wait_clk(LATENCY + 8 + pick(TEST_STREAM, 8));
+    core_reset(core_reset_cycles);
+    wait_clk(40);
+    drain();
+    c = edit_command(group, 1);
+    begin_transition(c, 1, 0);
+    write_command(c);
+    end_transition();
+    wait_clk(30);
+  endtask
+
+  // A core reset a few cycles after a write, before the ring side has seen its
+  // acknowledge. The reset clears the acknowledge, so the partition stays busy
+  // through the reset, and a header pinned inside it must come back as the busy
+  // rule says.
+  task automatic acknowledge_round(int group);
+    int c;
+    int r;
+    int line;
+    use_keys(group, group);
+    key_shuffle = 1'b1;
+    stop_keys();
+    wait_host();
+    wait_ring(16);
+    c = edit_command(group, 0);
+    begin_transition(c, 0, 1);
+    host_push(c);
+    while (!command_written[c])
+      step_clk();
+    wait_clk(pick(TEST_STREAM, 4));
+    line = load_line_of((int'(command_words[c][0][27:24]) + 1) % MEMORIES, 0);
+    fork
+      core_reset(core_reset_cycles);
+      begin
+        wait_ring(1 + pick(TEST_STREAM, 2));
+        r = load_command(line);
+        pin_command(r, ring_edge + 2, -1);
+      end
+    join
+    wait_host();
+    end_transition();
+    wait_clk(30);
+    start_keys(-1, 20);
+    wait_clk(60);
+    drain();
+    c = edit_command(group, 1);
+    begin_transition(c, 1, 0);
+    write_command(c);
+    end_transition();
+    wait_clk(30);
+  endtask
+
   task automatic test_core_reset();
     load_table();
+    for (int group = GROUP_ERROR; group < GROUP_ERROR + 6; group++)
+      error_reset_round(group);
+    for (int round = 0; round < 6; round++)
+      acknowledge_round(GROUP_EDIT + round);
     for (int round = 0; round < 15; round++)
       core_reset_round(GROUP_EDIT + round % 14, round, core_reset_cycles);
     core_reset_round(GROUP_EDIT + 5, 0, $rtoi(150.0 / period_ns));
@@ -1603,6 +1696,48 @@ module pcl_field_tb;
     run_keys(1500, 15);
   endtask
 
+  // A run passes only if it checked what it is for
+  function automatic void require(string what, int count, int least);
+    if (count < least)
+      fail($sformatf("%s: %0d, expected at least %0d", what, count, least));
+  endfunction
+
+  function automatic void check_minimums();
+    require("vectors checked", vectors_checked, 1000);
+    require("hits checked", hits_checked, 1000);
+    require("cycles checked at 0", zeros_checked, 10000);
+    require("commands taken", commands_taken, load_count);
+    require("commands forwarded", commands_forwarded, 1000);
+    require("data words checked", data_words, 5000);
+    if (unknown_skipped != 0)
+      fail($sformatf("%0d keys on unknown tables", unknown_skipped));
+    case (test_name)
+      "commands": require("commands refused", commands_refused, 50);
+      "errors": require("errors checked", errors_checked, 100);
+      "core_reset": begin
+        require("core resets", core_resets, 25);
+        require("keys lost", keys_lost, 200);
+        require("errors checked", errors_checked, 20);
+      end
+      "ring_reset": require("ring resets", ring_resets, 30);
+      "both_resets": begin
+        require("core resets", core_resets, 8);
+        require("ring resets", ring_resets, 8);
+        require("keys lost", keys_lost, 100);
+      end
+      "random_start": begin
+        require("core resets", core_resets, 10);
+        require("keys lost", keys_lost, 100);
+      end
+      "traffic": begin
+        require("core resets", core_resets, 5);
+        require("ring resets", ring_resets, 5);
+        require("errors checked", errors_checked, 1);
+      end
+      default: ;
+    endcase
+  endfunction
+
   // Watchdog
   initial begin
     real limit_ns;
@@ -1768,6 +1903,7 @@ module pcl_field_tb;
              test_name, part_id, keys_sent, keys_lost, vectors_checked, hits_checked, errors_checked, zeros_checked, unknown_skipped);
     $display("%s: %0d commands taken, %0d refused, %0d forwarded, %0d table writes, %0d core resets, %0d ring resets",
              test_name, commands_taken, commands_refused, commands_forwarded, writes_done, core_resets, ring_resets);
+    check_minimums();
     if (errors == 0)
       $display("BENCH PASS");
     else

@@ -128,7 +128,7 @@ module pcl_parity_check_tb;
     always @(negedge clk) begin
       if (edge_number > 0) begin
         checks++;
-        flags += expected;
+        flags += error[line] === 1'b1;
         if (error[line] !== expected) begin
           failures++;
           if (failures <= 10)
