@@ -525,8 +525,10 @@ The partition's section of the interface specification was written out in
 full as the released RTL behaves, and the partition bench was then written
 from that section alone and run on the released RTL. Where the two
 disagreed, the RTL was kept (it is released) and the specification was
-checked against it and corrected, as M1 to M4 below. Every item is a
-wording of the specification, and none needed a change to the RTL.
+checked against it and corrected, as M1 to M4 below. An independent review
+of the section, the partition bench and the parity check's unit bench,
+against the RTL, then showed M5 to M14, with probes on mutated copies of the
+RTL. None needed a change to the RTL.
 
 .. list-table::
    :header-rows: 1
@@ -571,3 +573,81 @@ wording of the specification, and none needed a change to the RTL.
        reset of any length, and that one ``clk`` cycle is enough while no
        command is held.
      - ``core_reset``, resets of one to four cycles
+   * - M5
+     - high
+     - The test plan said that the bench accepts either outcome where the
+       specification leaves it open. The bench predicts one outcome, which
+       its clock phase makes certain.
+     - The test plan says that the bench requires the released RTL's
+       outcome there.
+     - The test plan
+   * - M6
+     - high
+     - A run passed on its failure count alone, so a bench that checked
+       nothing (no vectors, no keys of a group, no resets) would pass.
+     - Every run fails below its minimum counts (vectors, hits, cycles at
+       0, commands, words, refusals, errors, lost keys, resets) and on any
+       key sent to an unknown table. A copy of the bench whose match check
+       never starts fails.
+     - Every run of the partition bench
+   * - M7
+     - high
+     - The busy window and the three-cycle figure hold only while three
+       ``clk`` periods fit in one ``ring_clk`` period, which the section did
+       not say. The bench failed ``commands`` at 1.4 ns.
+     - The section gives both clocks and the condition, and the bench
+       refuses a longer period.
+     - ``make field-bench`` at 0.943 and 0.833 ns
+   * - M8
+     - high
+     - The section said that every input goes to a register. ``test_mode``
+       goes straight to the SRAM enables and the write scheduler, which
+       makes no write while it is 1, and the scan section named only the
+       SRAM enables.
+     - Both sections say what ``test_mode`` reaches.
+     - Not tested at the partition's ports (held at 0)
+   * - M9
+     - medium
+     - No run had a key with ``match_error`` in flight at a core reset, so a
+       ``match_error`` that the reset failed to clear passed every run.
+     - ``core_reset`` starts with a reset under back-to-back keys that meet
+       a node error at every level.
+     - ``core_reset``, which fails on that copy
+   * - M10
+     - medium
+     - The host sent a takeable header only when the partition was free, so
+       a partition that freed itself early, as with an acknowledge that the
+       core reset fails to clear, passed every run.
+     - ``core_reset`` adds resets a few cycles after a write with a takeable
+       header pinned inside the reset.
+     - ``core_reset``, which fails on that copy
+   * - M11
+     - medium
+     - Fillers go out while the partition is busy, so they test framing and
+       not the take conditions. Illegal lengths were sent to a free
+       partition at one length in four groups only.
+     - ``commands`` sends every illegal length at every memory, and both
+       unused memory codes, to a free partition.
+     - ``commands``, which fails on copies that take a root or rule SRAM
+       command at a wrong length
+   * - M12
+     - medium
+     - The bench's handshake model follows the RTL's registers, so it can't
+       show a disagreement between the specification and the RTL inside
+       that structure.
+     - Accepted and stated in the test plan. The busy window and the write
+       edge are checked at the ports against it.
+     - The test plan
+   * - M13
+     - low
+     - ``scan_out`` is not checked.
+     - Left so: the RTL ties it to 0, and in a netlist it carries the scan
+       chain. Listed among what is not checked.
+     - The test plan
+   * - M14
+     - low
+     - The unit bench's final count compared the bench's own counters, not
+       the module's output.
+     - It counts the module's flags and compares them with the flags sent
+       less those lost in reset.
+     - ``make parity-check``

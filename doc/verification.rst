@@ -532,17 +532,30 @@ meet and every crossing has one outcome. Resets are timed in ns and turned
 into whole cycles of the run's period. ``scan_en``, ``test_mode`` and
 ``scan_in`` stay at 0.
 
-The expected vectors come only from the case files. The bench tracks what
-the specification lets a host know: the busy window of each taken command,
-the request two ring edges after its last data word, the two-flop crossings
-and the write at the first edge whose stage is free, so that each key must
-see exactly the old word or the new one. Where the specification leaves the
-outcome open (a command met by a ring reset after its request rose), the
-bench accepts both and follows whichever the keys show. The bench plays the
-ring host with fillers around its own commands (commands to the other seven
+The expected vectors come only from the case files. To know which word a
+key must see and whether a header must be taken, the bench keeps a model of
+the handshake as the specification describes it: the busy window of each
+taken command, the request two ring edges after its last data word, the
+two-flop crossings, and the write at the first edge whose stage is free.
+The model follows the same registers as the RTL (capture, request and the
+synchronizer flops), so it can't show a disagreement inside that structure.
+Because no two edges meet, each crossing has one outcome, which the model
+predicts, so each key must see exactly the old word or the new one. Where
+the specification leaves the outcome open (a command met by a ring reset
+after its request rose), the bench therefore requires the released RTL's
+outcome. The bench plays the ring host and, while its partition is busy,
+sends fillers between its own commands (commands to the other seven
 partitions, headers already taken, illegal memory codes and lengths, data
-words that would be taken if they were framed as headers), and drives random
-``field_data`` in cycles without a key.
+words that would be taken if they were framed as headers), which check the
+framing of the words after them. It drives random ``field_data`` in cycles
+without a key.
+
+A run passes only if it also checked enough: at least 1,000 vectors and
+hits, 10,000 cycles at 0, the whole table load taken, 1,000 forwarded
+headers and 5,000 data words, no key on an unknown table, and the refusals,
+errors, lost keys and resets that its kind of run is for. The bench also
+refuses a period of a third of the ring period or more, at which the busy
+window no longer holds.
 
 Cases
 ~~~~~
@@ -596,25 +609,29 @@ Runs
      - 6,800 keys, 6,800 vectors
    * - ``commands``
      - The busy window at every memory (a header *n* + 7 edges after a taken
-       one refused, *n* + 8 taken), ``ring_hold`` at the header's edge and
-       at the edges around it, untaken commands (taken bit set, another
+       one refused, *n* + 8 taken), ``ring_hold`` at the header's edge and at
+       the edge after it, untaken commands (taken bit set, another
        partition, memory codes 14 and 15, illegal lengths) and cut commands
-       that change nothing, a change and its undoing at every memory, and
+       that change nothing, every illegal length at every memory sent while
+       the partition is free, a change and its undoing at every memory, and
        rewrites under keys with ``ring_hold`` at random
-     - 8,511 keys; 2,733 taken, 78 refused, 3,043 forwarded
+     - 8,488 keys; 2,733 taken, 78 refused, 3,081 forwarded
    * - ``errors``
      - Double-bit errors at every level through the mask words and
        single-bit errors, each with keys that read the word
      - 4,125 keys, 582 with ``match_error``
    * - ``core_reset``
-     - ``rst_n`` at its minimum under keys and ring traffic, with a change
-       held under back-to-back keys, taken in the reset, written just
-       before it, or refused by ``ring_hold``; hitting fields in the reset, a
-       key at *L* + 1 that must be lost and one at *L* + 2 that must not, a
-       command at the first ring edge after it; two 150 ns resets; then
-       resets of one to four cycles with no command held under
-       back-to-back hitting keys and a quiet spell after
-     - 4,026 keys, 807 lost; 22 resets
+     - ``rst_n`` at its minimum under back-to-back keys that meet a node
+       error at every level; a reset a few cycles after a write, with a
+       header inside it that must come back as the busy rule says; resets
+       under keys and ring traffic, with a change held under back-to-back
+       keys, taken in the reset, written just before it, or refused by
+       ``ring_hold``, hitting fields in the reset, a key at *L* + 1 that must
+       be lost and one at *L* + 2 that must not, and a command at the first
+       ring edge after it; two 150 ns resets; then resets of one to four
+       cycles with no command held under back-to-back hitting keys and a
+       quiet spell after
+     - 4,817 keys, 986 lost, 217 with ``match_error``; 34 resets
    * - ``ring_reset``
      - ``ring_rst_n`` for two ring cycles under back-to-back keys at offsets
        from a change's header, the change resent as the first word carried
@@ -625,24 +642,30 @@ Runs
        host resends it
      - 2,173 keys, 254 lost; 9 of each reset
    * - ``random_start``, three
-     - Random values on every input, then both resets from time 0 with
-       ``rst_n`` rising after ``ring_rst_n``, the table loaded from unknown
-       memories, and core resets under keys
+     - Random values on every input for 24 ns, then both resets at their
+       minimum with ``rst_n`` rising after ``ring_rst_n``, the table loaded
+       into unknown memories, and core resets under keys
      - about 1,950 keys each
    * - ``traffic``, seeds 11 and 12
      - Rounds of every kind above in random order and at random phases
      - about 7,600 keys each
 
-Each run uses its own ``part_id``. The counts are from ``make field-bench``
-at 0.943 ns (run 312). The twelve runs take 3.9 s together there and a
-little longer at 0.833 ns, and all pass in the simulator as well
-(``make field-bench-four-state``; its ``random_start`` runs start from
+The runs use every ``part_id`` value, and four of them twice. The counts
+are from ``make field-bench`` at 0.943 ns (run 312). The twelve runs take 4
+to 5 s together there and at 0.833 ns, and all pass in the simulator as
+well (``make field-bench-four-state``; its ``random_start`` runs start from
 unknown values rather than random ones).
 
 Seen to fail. With one vector of a copy of the cases altered (``+cases=DIR``
 points the bench at it), ``lookups`` fails at the first key that reads it:
 ``key of edge 106920 (field 2ea20000, line 234 of field_keys.mem, state 0)
-gave a vector of no entry error 0, expected vector 100 error 0``.
+gave a vector of no entry error 0, expected vector 100 error 0``. A copy of
+the bench whose match check never starts fails on its minimum (``vectors
+checked: 0, expected at least 1000``), and a period of 1.4 ns is refused.
+Copies of the RTL with ``match_error`` left out of the core reset, with the
+acknowledge left out of it, or with a rule SRAM or root command taken at a
+wrong length each fail ``core_reset`` or ``commands``. None of these four
+is in sign-off's draw.
 
 Mutants
 ~~~~~~~

@@ -112,8 +112,9 @@ Closed:
 - Specification (doc/plan.rst, with the 1.2 GHz grade's section,
   doc/interface.rst), design reviews (doc/design_review.rst: ECO 1's E1 to
   E4, the grade's G1 to G4 and H1 to H6, the grid ECO's K1 to K3 and its
-  independent review L1 to L8, and M1 to M4, the corrections of the
-  partition's specification that its bench showed), test plan
+  independent review L1 to L8, and M1 to M14, the corrections of the
+  partition's specification and benches that the partition bench and an
+  independent review showed), test plan
   (doc/verification.rst), physical design of both levels (doc/physical.rst,
   doc/physical_top.rst, with ECO 1's stage, the grade and the grid ECO) and
   integration notes (doc/integration.rst, with what the chip team takes
