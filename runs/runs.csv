@@ -37,4 +37,4 @@ run,commit,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,note
 309,a838065,pcl_top_eco2,grid,,,,,,,drop sites judged before the reroute: committed set (cells above 1.6%) 1.27/1.39% one feed point and 0.94/1.09% at the pad; 1.7% left VDD at 1.45%
 310,a838065,pcl_top_eco2,final,75.8,0.0,3.7,,0,,grid ECO on the working build: 57 nets rerouted with keep-outs at the clock rule; clock wiring and netlist equal to release 1.1; own checks pass; hand-off read back
 311,1804f9b,pcl_top_eco2,release,75.8,0.0,3.7,0,0,3544,clean clone beside the project: make signoff --record PASS for all six configurations with lock; released hashes 15 of 15; --release PASS for pcl_top_eco2
-312,54b12b6,pcl_field,bench,71.6,0.0,13.8,,,,partition bench and parity unit bench: whole sign-off of pcl_field and pcl_field_1200 PASS with the partition bench as extra bench; mutants 30/30 20/20 at both (29/30 18/20 before); released hashes 15 of 15
+312,b9a36c3,pcl_field,bench,71.6,0.0,13.8,,,,partition bench and parity unit bench: whole sign-off of pcl_field and pcl_field_1200 PASS with the partition bench as extra bench; mutants 30/30 20/20 at both (29/30 18/20 before); released hashes 15 of 15

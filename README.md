@@ -53,7 +53,7 @@ run 213) are signed off and unchanged; release 1.2 takes release 1.1's
 place for the 600 Gb/s pipelines.
 
 Since then the partition is also tested at its own ports, and the key
-parity check at its own (run 312, commit 54b12b6), with no change to the
+parity check at its own (run 312, commit b9a36c3), with no change to the
 RTL, the layouts or any release. On the working build, whose released
 files equal the hashes (15 of 15), `signoff run signoff/pcl_field.toml`
 and `signoff run signoff/pcl_field_1200.toml` gave SIGNOFF PASS with the
