@@ -557,8 +557,8 @@ errors, lost keys and resets that its kind of run is for. The bench also
 refuses a period of a third of the ring period or more, at which the busy
 window no longer holds.
 
-Cases
-~~~~~
+Partition cases
+~~~~~~~~~~~~~~~
 
 ``model/gen_field_cases.py`` writes four files, which ``model/gen_cases.py``
 calls from a random stream of its own, so every older case file comes out
@@ -593,8 +593,8 @@ label, 112 that end at every depth, 600 that reach level 6 and 200 random
 fields; their walks end at levels 0 to 6 46, 85, 146, 149, 149, 134 and 741
 times. Each change and each injection has keys that read the changed word.
 
-Runs
-~~~~
+Partition runs
+~~~~~~~~~~~~~~
 
 .. list-table::
    :header-rows: 1
@@ -667,8 +667,8 @@ acknowledge left out of it, or with a rule SRAM or root command taken at a
 wrong length each fail ``core_reset`` or ``commands``. None of these four
 is in sign-off's draw.
 
-Mutants
-~~~~~~~
+Partition mutants
+~~~~~~~~~~~~~~~~~
 
 Sign-off counts the bench as an ``[[extra_bench]]`` of both partition
 configurations, for coverage and mutants. Its draw is unchanged.
