@@ -428,8 +428,9 @@ Host rules
 
 1. At most one command per partition is outstanding. The host sends the next
    command to a partition only after the previous one came back taken. A
-   refused command is resent before any later command to the same
-   partition. Otherwise a refused write B that is resent after a later write
+   command sent sooner is still legal: it is taken or refused as `Taking a
+   command`_ gives. A refused command is resent before any later command to
+   the same partition. Otherwise a refused write B that is resent after a later write
    C to the same partition lands after C.
 2. A node that others point to is written before the pointer to it (child
    before parent, result entry and rule vector before the node or root
@@ -495,6 +496,11 @@ access "from the *n*\ th cycle after" a pin rises is one sampled at the
        handshake
      - Key pipeline, the address and data of a held command
 
+Between two core resets ``rst_n`` stays high for at least 8 ``ring_clk``
+cycles (32 ns). After a shorter high time the keys sent since the rise may
+give no result. At power-up both pins are low from the start, each for at
+least its minimum, and they may rise in either order.
+
 Core reset
 ~~~~~~~~~~
 
@@ -504,9 +510,10 @@ no new command. After ``ring_hold`` has been 1 for 8 ``ring_clk`` cycles,
 which covers the partitions' input register and the longest command, the
 request is passed to ``clk`` and the core enters reset. Release runs the
 other way: the core leaves reset first and ``ring_hold`` falls once that has
-been seen in ``ring_clk``. A core reset shorter than the minimum is still
-carried out whole once it has been sampled, but only the minimum is sure to
-bring the controller out of an unknown state at power-up.
+been seen in ``ring_clk``. In operation ``rst_n`` may be low for as little
+as two ``ring_clk`` cycles. A reset shorter than the minimum acts as one of
+the minimum length, so the windows below count from a rise 64 ns after the
+fall. The minimum is needed at power-up.
 
 Seen from the ports:
 
@@ -536,13 +543,17 @@ end, which happens within the minimum reset length.
 
 Words on the ring when ``ring_rst_n`` falls (those sent up to 19 cycles
 before the fall) and words sent while it is low may be lost, so the host sends
-nothing while it is low. Ring words sent from the 6th ``ring_clk`` cycle after
-``ring_rst_n`` rises are carried and taken normally. The host then treats
-every command that had not come back whole as lost, and resends it together
-with the last taken command of each partition. A lost command may already
+nothing while it is low or before the 6th ``ring_clk`` cycle after it rises.
+Ring words sent from the 6th ``ring_clk`` cycle after ``ring_rst_n`` rises are
+carried and taken normally. The host then treats every command that had not
+come back whole as lost, and resends it together with the last taken command
+of each partition. A lost command may already
 have been written, so a lookup of its address can see the older word again
 for the short time between the resend of the last taken command and the
 resend of the lost one.
+
+At power-up ``ring_out_valid`` may be 1, with unknown data, until the first
+``ring_clk`` edge after ``ring_rst_n`` rises.
 
 Both resets together
 ~~~~~~~~~~~~~~~~~~~~
@@ -557,7 +568,8 @@ Scan and test
 ``scan_en`` and ``test_mode`` are 1 in scan shift and 0 in functional
 mode. In shift both clock ports carry the 100 MHz shift clock. While
 ``test_mode`` is 1 no SRAM is read or written, so the tables survive a scan
-test.
+test. To leave a scan test, both resets are held low for their minimum
+lengths before ``test_mode`` falls, and are then released as at power-up.
 
 .. list-table::
    :header-rows: 1
@@ -783,9 +795,11 @@ its mask, *n* = 3, frees the partition for a header 11 edges after it.) While
 keys hold the write back, or the core is in reset, the partition stays busy.
 
 The write. The request passes a two-flop synchronizer into ``clk``. The
-scheduler writes the command at the first ``clk`` edge at which it sees the
-request, has not yet acknowledged it, the core is not in reset (``rst_n``
-sampled at 1 at the edge before) and the stage that reads the target memory
+scheduler sees the request from the third ``clk`` edge after the request
+rises (the fourth where the first synchronizer flop resolves late), and
+writes the command at the first ``clk`` edge at which it sees the request,
+has not yet acknowledged it, the core is not in reset (``rst_n`` sampled at
+1 at the edge before) and the stage that reads the target memory
 holds no key: at edge *w* that is a key sampled at edge *w* - 1 (root
 table), *w* - 2\ *k* (node level *k*), *w* - 15 (result array) or *w* - 16
 (rule SRAMs) that no core reset has cleared before edge *w*, whether or not
@@ -861,7 +875,8 @@ its reset and no longer sees the request after it. (The request falls at the
 
 Power-up. Every register starts unknown, and the memories hold unknown
 words. Both resets are low from power-up, each for at least its minimum,
-and ``rst_n`` rises no earlier than ``ring_rst_n``, so that the ring reset
-has dropped any request of the unknown state before the core can write. The
-rules of this section then hold from the second ``clk`` edge of the core
-reset and the third ``ring_clk`` edge of the ring reset.
+and ``rst_n`` rises at least one ``ring_clk`` cycle after ``ring_rst_n`` has
+been low for its minimum, so that the ring reset has dropped any request of
+the unknown state before the core can write. The rules of this section then
+hold from the second ``clk`` edge of the core reset and the third
+``ring_clk`` edge of the ring reset.
