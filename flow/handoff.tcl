@@ -67,6 +67,23 @@ if {[string first at_mean_arrival $text] >= 0} {
   error "handoff: a call of at_mean_arrival is left in the $mode constraints"
 }
 
+# The committed constraints take the grade from the flow's GRADE variable in
+# the environment. The hand-off states the grade that this build was laid
+# out and timed at in its place, so that the file gives the release's clk
+# period in any shell.
+set periods {1060 943 1200 833}
+if {![info exists ::grade] || ![dict exists $periods $::grade]} {
+  error "handoff: $::env(SDC_FILE) set no known grade"
+}
+set lookup {\n# Grade\n(?:#[^\n]*\n)*set grade 1060\nif \{\[info exists ::env\(GRADE\)\] && \$::env\(GRADE\) ne ""\} \{\n  set grade \$::env\(GRADE\)\n\}\n}
+set stated "\n# Grade\n# This release times clk at [dict get $periods $::grade] ps in mode func.\nset grade $::grade\n"
+if {[regsub -all $lookup $text $stated text] != 1} {
+  error "handoff: $::env(SDC_FILE) has no single grade lookup to state"
+}
+if {[string first GRADE $text] >= 0} {
+  error "handoff: the $mode constraints still name GRADE"
+}
+
 set sdc $level_dir/${design_name}_$mode.sdc
 set file [open $sdc w]
 puts $file "# $design_name constraints in mode $mode, from $::env(SDC_FILE)"

@@ -1,6 +1,6 @@
 """Read-back of the hand-off views, and the slack table at the partition pins
 
-    check_views.py check HANDOFF_DIR CHECK_DIR
+    check_views.py check HANDOFF_DIR CHECK_DIR CLK_PS
     check_views.py compare PORTS_DIR OUTPUT
     check_views.py pins LEF EARLIER_LEF
 """
@@ -17,6 +17,17 @@ MODES = ("func", "shift")
 # A GDS may reach past its abstract's outline by the cells' own overhang
 # (23 nm of the kit's rows), never by more than this
 GDS_OVERHANG_UM = 0.1
+
+# Clock periods in ps that every release's constraints give outside the
+# functional clk, whose period is the release's own
+RING_PS = {"func": 4000.0, "shift": 10000.0}
+SHIFT_CLK_PS = 10000.0
+
+# Each session that times a level reads both of its SDC files without GRADE
+# and again with GRADE at each grade (scripts/check_views.tcl)
+CLOCK_LINE = re.compile(r"^clocks (pcl_field|pcl_top)_(func|shift)\.sdc(?: with GRADE=(\d+))?: "
+                        r"clk ([\d.]+) ps, ring_clk ([\d.]+) ps$")
+CLOCK_READS = (None, "1060", "1200")
 
 
 def level_views(level):
@@ -52,7 +63,34 @@ def check_gds(level, folder):
     return outline and reach <= GDS_OVERHANG_UM, text
 
 
-def check(handoff, results):
+def check_clocks(level, lines, clk_ps):
+    """The clock periods that a session read from the level's two SDC files:
+    every read must give the release's clk period in func and the shift
+    periods in shift, whatever GRADE is."""
+    found = {}
+    for line in lines:
+        match = CLOCK_LINE.match(line)
+        if match and match.group(1) == level:
+            key = (match.group(2), match.group(3))
+            found.setdefault(key, []).append((float(match.group(4)), float(match.group(5))))
+    wrong = []
+    for mode in ("func", "shift"):
+        want = (clk_ps if mode == "func" else SHIFT_CLK_PS, RING_PS[mode])
+        for grade in CLOCK_READS:
+            where = f"{level}_{mode}.sdc {'without GRADE' if grade is None else 'with GRADE=' + grade}"
+            reads = found.get((mode, grade), [])
+            if len(reads) != 1:
+                wrong.append(f"{where}: {len(reads)} reads, not 1")
+            elif reads[0] != want:
+                wrong.append(f"{where}: clk {reads[0][0]:g}, ring_clk {reads[0][1]:g} ps, "
+                             f"not {want[0]:g} and {want[1]:g}")
+    if wrong:
+        return False, "; ".join(wrong)
+    return True, (f"clk {clk_ps:g} ps in func, {SHIFT_CLK_PS:g} in shift, ring_clk as the modes give, "
+                  f"without GRADE and with GRADE at 1060 and 1200")
+
+
+def check(handoff, results, clk_ps):
     failures = []
 
     def report(passed, what, text):
@@ -100,6 +138,10 @@ def check(handoff, results):
         report(passed, f"read-back {session}", f"run {end}, see {results / session}.log")
         for line in lines:
             print(f"      {line}")
+        if not session.startswith("supply"):
+            level = "pcl_field" if session == "field" else "pcl_top"
+            clocks_passed, clocks_text = check_clocks(level, lines, clk_ps)
+            report(clocks_passed, f"clocks {session}", clocks_text)
         if timing_only:
             for item in failed:
                 open_timing.append(f"{session} {item['name']}: {item.get('detail', '')}")
@@ -211,8 +253,8 @@ def same_pins(lef, earlier):
 
 
 def main(arguments):
-    if len(arguments) == 3 and arguments[0] == "check":
-        return check(Path(arguments[1]), Path(arguments[2]))
+    if len(arguments) == 4 and arguments[0] == "check":
+        return check(Path(arguments[1]), Path(arguments[2]), float(arguments[3]))
     if len(arguments) == 3 and arguments[0] == "compare":
         return compare(Path(arguments[1]), Path(arguments[2]))
     if len(arguments) == 3 and arguments[0] == "pins":

@@ -137,12 +137,51 @@ proc check_annotation {} {
   return $open
 }
 
+# Periods of clk and ring_clk in the current mode, in ps
+proc clock_periods {} {
+  lmap clock {clk ring_clk} {
+    set found [get_clocks -quiet $clock]
+    if {![llength $found]} {
+      fail "no clock $clock in mode [sta::cmd_mode_name]"
+    }
+    format %.1f [get_property $found period]
+  }
+}
+
+# Each mode's file states its release's clock periods: read as the chip team
+# reads it, in a shell without GRADE, and again with GRADE set to either
+# grade, in modes and scenes of their own, which must give the same periods.
+proc read_clock_periods {level libraries} {
+  foreach mode {func shift} {
+    set_mode $mode
+    lassign [clock_periods] clk ring_clk
+    result "clocks ${level}_$mode.sdc: clk $clk ps, ring_clk $ring_clk ps"
+  }
+  foreach grade {1060 1200} {
+    set ::env(GRADE) $grade
+    foreach mode {func shift} {
+      read_sdc -mode ${mode}_grade$grade [view $level ${level}_$mode.sdc]
+      define_scene ${mode}_grade$grade -mode ${mode}_grade$grade -liberty $libraries
+      set_mode ${mode}_grade$grade
+      lassign [clock_periods] clk ring_clk
+      result "clocks ${level}_$mode.sdc with GRADE=$grade: clk $clk ps, ring_clk $ring_clk ps"
+    }
+    unset ::env(GRADE)
+  }
+  set_mode func
+}
+
 # Constraints of both modes, each timed in a scene of its own
 proc time_modes {level libraries spef} {
+  if {[info exists ::env(GRADE)]} {
+    fail "GRADE is set to '$::env(GRADE)' in the read-back's environment, where the chip team has none"
+  }
   foreach mode {func shift} {
     read_sdc -mode $mode [view $level ${level}_$mode.sdc]
     define_scene $mode -mode $mode -liberty $libraries
   }
+  # Before the parasitics, which every scene then takes
+  read_clock_periods $level $libraries
   read_spef $spef
   set unused [check_annotation]
   result "[file tail $spef]: every loaded driver annotated, $unused unused outputs without wire"

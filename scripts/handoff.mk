@@ -36,8 +36,9 @@ define HANDOFF_README_CONSTRAINTS
 Constraints
 -----------
 
-Each SDC sets its mode and holds the rest of the project's constraints, so
-it reads without our flow. Times are in ps and loads in fF. The clocks are
+Each SDC sets its mode, states the release's clock periods and holds the
+rest of the project's constraints, so it reads without our flow and the
+same in any shell. Times are in ps and loads in fF. The clocks are
 propagated, and the port delays are referred to the clock pin of the
 register nearest the mean clock arrival, which the file's header names.
 
@@ -246,13 +247,17 @@ handoff-release:
 
 # Read-back of every view, each session under the layout tool's own checks,
 # so that anything dropped or guessed stops it. Every session runs, and the
-# summary judges them from their run records and results.
+# summary judges them from their run records and results. The sessions run
+# without GRADE, as the chip team's shell has none, and each SDC must give
+# the release's clk period (HANDOFF_CLK_PERIOD) read so and with GRADE set
+# to either grade.
 HANDOFF_CHECK_DIR ?= $(HANDOFF_WORK)/check
 HANDOFF_CHECK_ENV = LAYOUT_VIEW_CHECK=1 HANDOFF_DIR=$(HANDOFF_DIR)
 
 handoff-release-check:
 	rm -rf $(HANDOFF_CHECK_DIR) && mkdir -p $(HANDOFF_CHECK_DIR)
-	-@for corner in $(HANDOFF_CORNERS); do \
+	-@unset GRADE; \
+	for corner in $(HANDOFF_CORNERS); do \
 		( CHECK_STEP=top CHECK_CORNER=$$corner CHECK_RESULT=$(HANDOFF_CHECK_DIR)/top_$$corner.txt $(HANDOFF_CHECK_ENV) \
 		$(call layout,scripts/check_views.tcl,$(HANDOFF_CHECK_DIR)/top_$$corner,) ) > /dev/null; \
 	done; \
@@ -262,4 +267,4 @@ handoff-release-check:
 		( CHECK_STEP=supply CHECK_LEVEL=$$level CHECK_RESULT=$(HANDOFF_CHECK_DIR)/supply_$$level.txt $(HANDOFF_CHECK_ENV) \
 		$(call layout,scripts/check_views.tcl,$(HANDOFF_CHECK_DIR)/supply_$$level,) ) > /dev/null; \
 	done
-	$(PYTHON_EXE) scripts/check_views.py check $(HANDOFF_DIR) $(HANDOFF_CHECK_DIR)
+	$(PYTHON_EXE) scripts/check_views.py check $(HANDOFF_DIR) $(HANDOFF_CHECK_DIR) $(firstword $(HANDOFF_CLK_PERIOD))
