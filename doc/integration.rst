@@ -32,8 +32,9 @@ floorplan, the package and the host's rules.
      - Timed at 833 ps. The port budgets are the same absolute delays (key
        380 ps, result 470 ps, ring 2.0 ns), so the arcs at the pins change
        with the new layout only.
-   * - ``pcl_top_{func,shift}.sdc``
-     - ``clk`` is 833 ps in ``func``. Every other line is release 1.1's.
+   * - ``pcl_top_{func,shift}.sdc``, ``pcl_field_{func,shift}.sdc``
+     - ``clk`` is 833 ps in ``func``, which each file states. Every other
+       line is release 1.1's.
    * - ``pcl_top.lef``
      - Same pins as release 1.1 (``make handoff-check`` compares them), and
        the top's new grid on M8 and M9 under the same bumps.
@@ -70,8 +71,8 @@ already requires.
 ``make handoff`` writes release 2.0's views into ``build/handoff_2.0/`` with
 the same folders and READMEs as the other releases, and
 ``make handoff-check`` reads them back and compares the top's LEF pins with
-release 1.1's. ``make grade-handoff`` and ``make grade-handoff-check`` do the
-same for release 2.0 alone.
+release 1.1's. ``make grade-handoff`` and ``make grade-handoff-check`` do
+the same for release 2.0 alone.
 
 Release 1.2
 -----------
@@ -190,7 +191,11 @@ Views
 
 ``make handoff``, run on the build that ``make signoff`` leaves, writes
 ``pcl_top/`` and ``pcl_field/``, each with a README, into each release's
-folder, and ``make handoff-check`` reads every view back once.
+folder, and ``make handoff-check`` reads every view back once. The
+read-back runs without ``GRADE`` in the environment, as a shell of the chip
+team's has none, and reads each SDC again with ``GRADE`` at 1060 and at
+1200: every read must give the release's ``clk`` period (943 ps for
+releases 1.x, 833 ps for release 2.0).
 
 .. list-table::
    :header-rows: 1
@@ -229,8 +234,9 @@ folder, and ``make handoff-check`` reads every view back once.
        ``pcl_field.spef`` with ``read_spef -path``.
    * - Constraints
      - ``pcl_top_{func,shift}.sdc``, ``pcl_field_{func,shift}.sdc``
-     - One file a mode, with the mode set and the port references resolved,
-       so it reads without our flow
+     - One file a mode, with the mode, the release's clock periods and the
+       port references stated, so it reads without our flow and the same
+       in any shell
    * - Supply
      - ``supply/``
      - Bump description, sign-off's feed points, and the drop maps of the
