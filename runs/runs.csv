@@ -38,3 +38,4 @@ run,commit,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,note
 310,a838065,pcl_top_eco2,final,75.8,0.0,3.7,,0,,grid ECO on the working build: 57 nets rerouted with keep-outs at the clock rule; clock wiring and netlist equal to release 1.1; own checks pass; hand-off read back
 311,1804f9b,pcl_top_eco2,release,75.8,0.0,3.7,0,0,3544,clean clone beside the project: make signoff --record PASS for all six configurations with lock; released hashes 15 of 15; --release PASS for pcl_top_eco2
 312,b9a36c3,pcl_field,bench,71.6,0.0,13.8,,,,partition bench and parity unit bench: whole sign-off of pcl_field and pcl_field_1200 PASS with the partition bench as extra bench; mutants 30/30 20/20 at both (29/30 18/20 before); released hashes 15 of 15
+313,df95500,handoff,handoff,,,,,,,hand-off SDC of every release states its clk period: make signoff on a clean clone of 62329b5 PASS for all six (record 17 of 17; hashes 15 of 15); the old hand-offs fail the new read-back (2.0 at 943 ps without GRADE; 1.x at 833 ps with GRADE=1200); new make handoff and handoff-check pass; only the SDC files and READMEs differ

@@ -61,6 +61,26 @@ partition bench counted and `lock` passing, and every recorded figure as
 before. The top-level sign-offs were not run again, since nothing that
 they read changed.
 
+Since then each release's hand-off constraints state its `clk` period
+(943 ps for releases 1.x, 833 ps for release 2.0) in place of the flow's
+`GRADE` variable, and the read-back of every hand-off runs without `GRADE`
+and checks each SDC's period read so and with `GRADE` at either grade (run
+313). `make signoff` on a clean clone of commit 62329b5, beside the
+project and with an empty build folder, gave SIGNOFF PASS for all six
+configurations with `lock` passing, every recorded figure equal to its
+record and the released files equal to their hashes (15 of 15), in 156
+minutes. On that build the hand-off of every release was written again
+and read back whole at commit df95500 (`make handoff`, `make
+handoff-check`): of its 277 files only the SDC files and READMEs differ
+from the hand-off written before, so every layout, netlist, parasitics
+file and sign-off figure of every release stands. The same read-back fails
+on the hand-off written before (release 2.0 gives 943 ps without `GRADE`,
+releases 1.x 833 ps with `GRADE=1200`). The interface now also states the
+minimum high time of `rst_n`, short core resets in operation, the power-up
+order, `ring_out` at power-up, the first ring words after a ring reset,
+commands sent inside the busy window, leaving a scan test and when the
+write scheduler sees a request (documents only; the RTL is as released).
+
 ## Targets and results
 
 Release 1.0's figures come from run 210 (commit e35d625), release 1.1's
@@ -147,7 +167,13 @@ Closed:
   1.67% and 1.96% with one feed point a bump and release 1.1 1.78% and
   2.05%.
 - Hand-off views of every release (`make handoff`), each read back
-  (`make handoff-check`).
+  without `GRADE` in the environment (`make handoff-check`), with each SDC
+  stating its release's `clk` period and read again with `GRADE` at 1060
+  and 1200 (run 313).
+- Interface: the reset windows, power-up order, first ring words after a
+  ring reset, leaving a scan test and the write scheduler's view of a
+  request, as the released RTL behaves (doc/interface.rst, with the reset
+  lengths also in doc/integration.rst).
 
 Open:
 
@@ -195,8 +221,9 @@ their own checks, then rebuilds both levels of release 1.0, applies ECO 1
 to its routed top and the grid ECO to release 1.1's, signs off the
 partition and the tops of releases 1.0, 1.1 and 1.2, checks that releases
 1.0, 1.1 and 2.0 came out byte for byte as released, and runs every own
-check on the tops (188 minutes in run 311). `make handoff` and `make
-handoff-check` write and read back the views of every release, in
+check on the tops (188 minutes in run 311, 156 in run 313). `make
+handoff` and `make handoff-check` write the views of every release and
+read them back in a shell without `GRADE`, in
 build/handoff (1.0), build/handoff_1.1, build/handoff_1.2 and
 build/handoff_2.0 (`make eco-handoff`, `make eco2-handoff` and `make
 grade-handoff`, with their `-check` targets, for one release alone). Any
