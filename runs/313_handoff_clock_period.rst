@@ -70,7 +70,8 @@ release, as it must:
    handoff check: FAIL (read-back top_SS, clocks top_SS, clocks top_TT, clocks top_FF, clocks field), with 1 timing misses open
 
 What that costs, in the read-back's own timing of the hand-off files
-(OpenROAD's sessions on the hand-off netlists and SPEF, not sign-off):
+(the layout tool's sessions on the hand-off netlists and SPEF, not
+sign-off):
 release 2.0's top read without ``GRADE`` showed +156.2 ps of setup at SS
 in ``func``, where the same files stating 833 ps show +46.2 ps, and its
 partition +165.2 ps against +55.2 ps. Read with ``GRADE=1200``, release
