@@ -371,7 +371,8 @@ so the chip sees one insertion delay for each clock at the top's clock pins.
 Both resets are active low, asynchronous at the pins and synchronized inside.
 ``rst_n`` must stay low for at least 16 ``ring_clk`` cycles at power-up and
 2 in operation, and ``ring_rst_n`` for at least 3. Between two core resets
-``rst_n`` stays high for at least 8 ``ring_clk`` cycles (32 ns). A falling
+``rst_n`` stays high for at least 8 ``ring_clk`` cycles (32 ns), counted from
+64 ns after the fall of a reset shorter than 16 cycles. A falling
 ``rst_n`` first stops the ring (``ring_hold``), then resets the core, and the
 core leaves reset before the ring starts again. Keys may be sent from the
 20th ``clk`` cycle after ``rst_n`` rises and ring commands from the 12th

@@ -498,8 +498,10 @@ access "from the *n*\ th cycle after" a pin rises is one sampled at the
 
 Between two core resets ``rst_n`` stays high for at least 8 ``ring_clk``
 cycles (32 ns). After a shorter high time the keys sent since the rise may
-give no result. At power-up both pins are low from the start, each for at
-least its minimum, and they may rise in either order.
+give no result, and ring commands sent before the 12th ``ring_clk`` cycle
+after the second rise may be taken or refused. At power-up both pins are
+low from the start, each for at least its minimum, and they may rise in
+either order.
 
 Core reset
 ~~~~~~~~~~
@@ -512,8 +514,9 @@ request is passed to ``clk`` and the core enters reset. Release runs the
 other way: the core leaves reset first and ``ring_hold`` falls once that has
 been seen in ``ring_clk``. In operation ``rst_n`` may be low for as little
 as two ``ring_clk`` cycles. A reset shorter than the minimum acts as one of
-the minimum length, so the windows below count from a rise 64 ns after the
-fall. The minimum is needed at power-up.
+the minimum length, so the windows below, and the high time of ``rst_n``
+under Resets, count from a rise 64 ns after the fall. The minimum is needed
+at power-up.
 
 Seen from the ports:
 

@@ -80,6 +80,9 @@ minimum high time of `rst_n`, short core resets in operation, the power-up
 order, `ring_out` at power-up, the first ring words after a ring reset,
 commands sent inside the busy window, leaving a scan test and when the
 write scheduler sees a request (documents only; the RTL is as released).
+They also say that after a reset shorter than the minimum the high time
+of `rst_n` counts from 64 ns after its fall, and what a shorter high time
+does to ring commands (documents only).
 
 ## Targets and results
 
